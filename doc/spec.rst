@@ -1,0 +1,231 @@
+CCP decision unit: specification
+================================
+
+The unit chooses, for every 4:4:4 chroma transform block, the cross-component prediction (CCP) weight that the encoder core codes in HEVC Range Extensions. It takes the luma residual and the two chroma residuals of a block, fits a least-squares weight, transforms the three components once with the standard's integer DCT, and scores up to four candidate weights per chroma component in the coefficient domain. The cheapest candidate of Cb and of Cr, by D + lambda*R, goes back to the core as one 64-bit decision word.
+
+The block is one flat partition named ``ccp`` in ASAP7 at 1.0 GHz, with 14 single-port SRAM macros of 256 words by 64 bits. What is seen at the ports and registers is given in the interface specification (doc/interface.rst). This document gives the function exactly enough for a bit-exact reference model, and the plan of the implementation.
+
+Function
+--------
+
+All arithmetic is on two's-complement integers. ``>>`` on a signed value is an arithmetic shift (rounding toward minus infinity), and ``clip16(x)`` limits x to [-32768, 32767].
+
+Blocks
+~~~~~~
+
+A block is a square of N x N samples of each component, N = 4 << s for the size code s = 0 to 3. Samples arrive two per beat in raster order: beat j carries row j / (N/2) and columns 2(j mod N/2) and 2(j mod N/2) + 1. A block has N*N/2 beats per stream. Residual samples are 13-bit signed values; the standard's range at 12 bits is -4095 to 4095, and the unit accepts the full 13-bit range.
+
+Least-squares fit
+~~~~~~~~~~~~~~~~~
+
+For each chroma component C (Cb and Cr) the fit accumulates over the block
+
+* ``Syy = sum(y*y)`` and ``Syc = sum(y*c)``, with y the luma and c the chroma residual at the same position.
+
+With ``a = |Syc|`` the fitted weight w is chosen by the first rule that holds:
+
+=====================  ==============
+rule                   weight
+=====================  ==============
+Syy = 0                0
+16a < Syy              0
+16a < 3 Syy            1/8
+8a < 3 Syy             1/4
+4a < 3 Syy             1/2
+otherwise              1
+=====================  ==============
+
+The weight takes the sign of Syc (negative Syc gives a negative weight). The thresholds 1/16, 3/16, 3/8 and 3/4 lie half way between neighbouring weights, so the rule rounds Syc/Syy to the nearest of the nine weights, and a ratio exactly on a threshold goes to the larger magnitude. No division is needed. Syy needs 35 bits and Syc 37 bits including sign for a 32 x 32 block of full-scale samples.
+
+The nine weights are indexed 0 to 8 in the order -1, -1/2, -1/4, -1/8, 0, 1/8, 1/4, 1/2, 1. Weight index i stands for the scale value ``v`` (ResScaleVal) with ``w = v/8``: v = -8, -4, -2, -1, 0, 1, 2, 4, 8. The codes in the decision word are the standard's syntax elements: ``log2_res_scale_abs_plus1`` is 0 for v = 0 and log2|v| + 1 otherwise, and ``res_scale_sign_flag`` is 1 for negative v.
+
+Forward transform
+~~~~~~~~~~~~~~~~~
+
+Each component is transformed with the standard's N-point integer DCT matrix M_N (the 32 x 32 matrix of the HEVC specification, with ``M_N[k][n] = M_32[k*32/N][n]``), rows first. With bit depth 12 the first stage shift is ``shift1 = log2(N) + 3`` and the second ``shift2 = log2(N) + 6``:
+
+* rows: ``T[r][k] = clip16((sum_n M_N[k][n] * x[r][n] + (1 << (shift1-1))) >> shift1)``
+* columns: ``X[v][k] = clip16((sum_r M_N[v][r] * T[r][k] + (1 << (shift2-1))) >> shift2)``
+
+Here k is the horizontal and v the vertical frequency. The engines use the even-odd (partial butterfly) decomposition ``E[n] = x[n] + x[N-1-n]``, ``O[n] = x[n] - x[N-1-n]`` for n < N/2, which gives the same integers. We write ``X(x, y)`` for the coefficient at horizontal frequency x and vertical frequency y.
+
+Candidates
+~~~~~~~~~~
+
+For a chroma component with fitted weight index f the candidate list is zero, the fitted weight, its lower neighbour and its upper neighbour in index order, where they exist, with repeats removed and the first occurrence kept: ``[4, f, f-1, f+1]``. A fitted weight of zero gives [0, -1/8, 1/8], a fitted 1/8 gives [0, 1/8, 1/4], a fitted -1 gives [0, -1, -1/2], and any other weight gives four candidates. When the register bit CONTROL.NEIGHBOURS_OFF is set, the list is only ``[4, f]`` with repeats removed. The block's list is the Cb list followed by the Cr list, so it holds two to eight candidates, and a candidate's position in it is its candidate index.
+
+Scoring a candidate
+~~~~~~~~~~~~~~~~~~~
+
+A candidate (component C, scale value v, the component's QP', the block's lambda) is scored on every coefficient position of the block. Let ``qp`` be the component's QP' (0 to 75; a larger descriptor value is taken as 75), ``per = qp / 6`` and ``rem = qp mod 6``, with the standard's scales ``Q = {26214, 23302, 20560, 18396, 16384, 14564}`` and ``I = {40, 45, 51, 57, 64, 72}``. At each position, with the luma coefficient ``Y`` and the chroma coefficient ``C`` of the same position:
+
+* difference: ``d = C - ((v * Y) >> 3)`` (18-bit signed), and ``a = |d|``
+* quantization shift: ``qbits = 15 + per - s`` (the standard's 14 + per plus a transform shift of 3 - log2(N) at 12 bits), 12 to 27
+* dead-zone quantization: ``level = min(32767, (a * Q[rem] + (171 << (qbits - 9))) >> qbits)``; the offset is 171/512 of a step
+* reconstruction: ``recon = min(32767, ((level * I[rem]) << (per + 4) + (1 << (s + 8))) >> (s + 9))``, the standard's scaling with a flat matrix (m = 16) and ``bdShift = s + 9``
+* distortion: ``dist = (a - recon)^2``
+
+The rate is an estimate in bits that follows the standard's binarization, with every bin counted as one bit, contexts ignored, and no limit on the number of greater-than-one flags. The coefficients of each 4 x 4 sub-block are visited in reverse diagonal scan order (below). With the Rice parameter k, which is 0 at the first coefficient of every sub-block, a coefficient of level L costs
+
+======================  ===========================================
+level                   bits
+======================  ===========================================
+0                       1 (significance flag)
+1                       3 (significance, greater-than-one, sign)
+2                       4 (also greater-than-two)
+3 or more               4 + rice(L - 3, k)
+======================  ===========================================
+
+where ``rice(r, k) = (r >> k) + 1 + k`` when ``r < (3 << k)``, and otherwise ``4 + 2*Lx - k`` with ``Lx = floor(log2(r - (3 << k) + (1 << k)))``. This is the length of the standard's coeff_abs_level_remaining code with its escape to an Exp-Golomb suffix. After each coefficient of level L, ``k = min(k + 1, 4)`` if ``L > (3 << k)``.
+
+A sub-block whose 16 levels are all zero costs 1 bit (its coded_sub_block_flag). Any other sub-block costs 1 bit plus the bits of its 16 coefficients. R is the sum over the block's sub-blocks, and D the sum of dist over all positions.
+
+Cost
+~~~~
+
+The distortion is measured on coefficients, whose energy gain over the residual is ``2^(2(3 - log2 N))`` at 12 bits (4 at 4 x 4, 1/16 at 32 x 32). It is brought to a common scale before the rate is added:
+
+* ``Dq = D << (2s)``, in units of a quarter of a squared residual step
+* ``lambdaR = ((R * m) << e) >> 8``, with the lambda field's exponent e and mantissa m (interface specification, Descriptor)
+* ``J = Dq + lambdaR``
+
+So lambda in squared residual steps per bit is ``m * 2^(e - 10)``. Each of Dq, lambdaR and J saturates at 2^48 - 1. For each chroma component the candidate with the lowest J wins, and of equal costs the one with the lower candidate index.
+
+Cost encoding
+~~~~~~~~~~~~~
+
+The decision word carries each winning cost as a 20-bit floating value {exponent[4:0], mantissa[14:0]}. A cost below 2^15 has exponent 0 and is its own mantissa. Otherwise the exponent is ``bitlength(J) - 15`` and the mantissa ``J >> exponent``, truncated. A cost whose exponent would exceed 31 is encoded as all ones. The encoding is monotonic, so the core compares the 20-bit fields as unsigned integers.
+
+Scan order
+~~~~~~~~~~
+
+The diagonal scan of a 4 x 4 array visits anti-diagonals in order of x + y, each from its largest y to its smallest. For positions (x, y) its order is (0,0) (0,1) (1,0) (0,2) (1,1) (2,0) (0,3) (1,2) (2,1) (3,0) (1,3) (2,2) (3,1) (2,3) (3,2) (3,3). Sub-blocks of a block follow the same rule on the (N/4) x (N/4) grid of sub-blocks. The unit visits sub-blocks and, inside each, coefficients in the reverse of these orders, two coefficients per cycle: scan positions 15 and 14 first, then 13 and 12, down to 1 and 0.
+
+Block pipeline
+--------------
+
+A block passes three stages: ingest, the two transform passes, and scoring. Each stage has its own pair of buffers of 512 words per component, and the blocks in flight are held in a table of 16 block slots.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - reads
+     - writes
+     - work per 32 x 32 block
+   * - ingest and fit
+     - input FIFOs
+     - residual buffers, fit sums
+     - 512 beats
+   * - row transform
+     - residual buffers
+     - transpose macros
+     - 1,536 cycles (3 x 1,024 samples, 2 per cycle)
+   * - column transform
+     - transpose macros
+     - coefficient buffers
+     - 1,536 cycles
+   * - scoring (select, lanes, decide)
+     - coefficient buffers
+     - output FIFO
+     - one round of 512 cycles per LANES candidates
+
+Buffers. The ping and pong macros of a component form one ring of 512 words, addressed with a 9-bit word address whose top bit selects the macro (0: ping, north; 1: pong, south). Blocks lie in the ring one after another, each in N*N/4 words, and wrap at its end. A 32 x 32 block fills one macro, so at that size the ring works as a plain ping-pong buffer. Smaller blocks queue ahead of a large one, and a finished block is always readable, whether or not the writer has started the next one. The writer may write a word only while the ring holds fewer than 512 unreleased words. The three components of a block share the same word addresses in their three rings.
+
+Macro conflicts. Every macro is single-port. Where the writer and the reader of a ring want the same macro in one cycle, the row transform's read wins over ingest's write, and the column transform's write wins over the coefficient select's read. The loser waits a cycle. Ingest then backs up into its input FIFOs, and ready falls when they fill.
+
+Transposes. The row engine writes each component's first-stage result into a transpose macro, and the column engine reads it from there. Consecutive components alternate between transpose 0 and transpose 1 (for the first block: Y to 0, Cb to 1, Cr to 0), whatever the block size, so the row pass of one component and the column pass of the previous one run at the same time. A transpose macro passes to the column engine when the row engine has written the component's last word, and back when the column engine has read its last word.
+
+Block slots. Ingest takes a free slot at a block's first beat and writes the descriptor and tag into it. The fit adds the two fitted weights, and the column engine the block's coefficient address. Scoring frees the slot when the block's last round has been read from the coefficient buffers. A new block starts only while fewer than 16 blocks are in flight, which also bounds every queue between the stages.
+
+Candidate rounds. Lanes share scan positions, not components. In each round every lane sees the same luma, Cb and Cr coefficient pair, and the sequencer gives each lane its own candidate: round r of a block scores candidates r*LANES to r*LANES + LANES - 1. A round needs the luma and the components of its candidates; the first round of a block, which holds only Cb candidates whenever there are at least LANES of them, starts as soon as Y and Cb are transformed, while the column engine is still on Cr. Rounds and blocks follow one another without a gap: the sequencer hands the next round's candidates to the lanes with its first coefficient pair. A block starts scoring only if the output FIFO has a place reserved for its decision, so a stalled dec_ready never blocks the lanes in mid-round.
+
+Throughput. At 32 x 32 each transform pass takes 1,536 cycles per block, and the candidates take ceil(n/LANES) rounds of 512 cycles, with n at most 8. The block period is therefore about 1,600 cycles at LANES = 3 and 4 (transform-bound, with about 64 cycles for component switches and pipeline fill), and 2,048 or more at LANES = 2.
+
+Latency. For an isolated 4 x 4 block the budget from the last accepted residual beat to dec_valid is 80 cycles. Four-point rows and columns run at four samples per cycle (one 64-bit word per row), so a component's row or column pass takes four cycles plus the engine depth. The lanes start on Cb as soon as Y and Cb are done, under the Cr transform.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit (instance)
+     - function
+   * - ingest (u_ingest)
+     - input FIFOs of four beats, join of luma and chroma beats, packing of two beats into one word per component, residual ring writes, slot allocation
+   * - fit (u_fit)
+     - the three sums per block in two-stage products, and the weight rule at the block's end
+   * - row transform (u_row)
+     - first pass, reads the residual rings, writes the transposes, releases residual words
+   * - column transform (u_col)
+     - second pass, reads the transposes, writes the coefficient rings, reports each finished component
+   * - coefficient select (u_select)
+     - reads the Y, Cb and Cr words of one sub-block column per cycle into a double buffer and broadcasts one scan pair (96 bits) per cycle with the round's lane assignments
+   * - lanes (u_lane_0 to u_lane_LANES-1)
+     - one candidate per round: difference, quantization, reconstruction, distortion, rate with the Rice loop, cost
+   * - decide (u_decide)
+     - per component the lowest cost, the decision word, the two-entry output FIFO
+   * - sequencer (u_sequencer)
+     - block slots, in-flight count, candidate lists and round schedule, output reservations
+   * - registers (u_registers, u_register_port)
+     - register file in the clk domain and the register port in the rclk domain, joined by a four-phase handshake
+
+Word formats. A residual word holds four adjacent samples of one row, sign-extended to 16 bits, the leftmost in bits 15:0. A block's word for row r and columns 4m to 4m+3 lies at its base address plus r*(N/4) + m. A transpose word holds T[r][4m] to T[r][4m+3] at address r*(N/4) + m. A coefficient word holds the four coefficients X(x, 4b) to X(x, 4b+3) of one column of sub-block row b, at the block's coefficient base plus x*(N/4) + b, so a sub-block is four words.
+
+Sizing parameter. LANES (2 to 4, planned 3) sets the number of lanes. After the first synthesis it is set to the value whose cell count lies nearest 50,000, among those whose measured 4 x 4 latency is 80 cycles or less.
+
+Resets and clock gates
+----------------------
+
+Each clock domain has its own reset, asserted asynchronously at the reset synchronizer and released through two flip-flops. Control state (valid flags, pointers, counters, state machines, handshakes) takes a synchronous reset from the synchronizer output, because ASAP7's scan flip-flops have no reset pin. Datapath, capture and FIFO storage registers have no reset.
+
+Port masks. lu_ready, ch_ready and dec_valid are each a register ANDed with a port-enable register on clk, and rp_ack is ANDed with a port-enable register on rclk. A port-enable register is cleared on the first clock edge of its domain's reset (for rp_ack: of the rclk reset or of rst_n synchronized into rclk), so port outputs change only on their own clock. Internal control state is reset on the same edge and stays reset while the reset lasts, so no transfer is accepted or offered while the logic behind a port is in reset.
+
+Minimum reset length. rst_n must stay low for at least 20 ns, and rrst_n for at least 20 ns, with both clocks running. That covers the two synchronizer stages on either clock, the enable latch of every clock gate (its enable is the unit's functional enable or the domain's reset, so a gated unit sees the reset), and the synchronizer of rst_n into rclk. When test_mode is 1, the reset synchronizers pass the reset pin straight through, so scan tests control every reset.
+
+Clock gates. One gate each for every lane, the row engine, the column engine, the fit and the coefficient select. Each is the kit's ICG cell behind the wrapper ccp_clock_gate, whose test enable is scan_en. Only datapath registers sit behind a gate. The control that computes a gate's enable runs on the free clock.
+
+Modes and scan
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clk
+     - rclk
+     - test_mode
+     - scan_en
+   * - func
+     - 1.0 ns
+     - 5.0 ns, asynchronous
+     - 0
+     - 0
+   * - shift
+     - 10 ns
+     - 10 ns
+     - 1
+     - timed input
+
+The design is full scan. Every flip-flop except the synchronizers' first stages and the reset synchronizers is on one of 16 chains from scan_in[i] to scan_out[i]. A chain holds one clock domain, and no chain ends on a synchronizer. ASAP7's scan flip-flop has only an inverted output, so a chain may invert: the shift test in doc/verification.rst accounts for each chain's parity.
+
+Floorplan
+---------
+
+The outline is a rectangle of about 3:2, long side east-west. Utilization is standard-cell area at placement (scan flip-flops in, before the clock tree and repair) over the placeable area, which is the core less the macro footprints and their keep-out halos.
+
+Sizes. With about 50,000 cells of about 0.15 um2 each (7,500 um2) at 52%, the placeable area is about 14,400 um2. The 14 macros of 16.72 x 42 um take 9,830 um2, and their halos and gaps about 2,800 um2, so the core is about 27,000 um2, or 201 x 134 um, and the macros take about 36% of it. The outline is fixed at RTL freeze from the measured cell area.
+
+Macros stand in two rows of seven, flush with the north and south core edges: ping north, pong south, so that every stage's logic in the band between them sees both halves of its ring at the same distance. From west to east come the residual macros (Y, Cb, Cr), the transpose macro and the coefficient macros (Y, Cb, Cr), following the data. All signal pins of a macro are on one 42 um side on M4, so macros stand in facing pairs (R0 and MY in the north row, MX and R180 in the south row) around channels of about 14 um, which hold the registers that capture read data and drive address and write data, with room for about five hold buffers for each macro input and for the B-stepping's extra buffers. Ingest and the fit take the west end of the band, the transforms its middle, the coefficient select, lanes and decide its east end. Stream pins are on the west edge and decision pins on the east edge, on M4 and M6. Register port, scan, clock and reset pins are on the north edge, on M5, with clk near the middle.
+
+Signals route on M1 to M7. Every third M7 track is blocked over the whole block and left for the core's reference-pixel bus, so via stacks through M7 use single-track vias between reserved tracks. The power grid is M1 and M2 rails, M5 straps (which also reach the macros' M4 supply pins), M6 straps, and M8 and M9 straps. M9 carries the block's supply pins. Static IR drop stays within 3% per rail with each SRAM at 2 mW.
+
+Timing plan
+-----------
+
+The Rice loop is the one-cycle feedback. Its inputs are registered levels already compared with the five thresholds 3 << k (k = 0 to 4) one stage earlier, so the loop carries only the Rice parameter through two 5:1 selects per cycle. SRAM read data, buffer select, the weight combine and the quantizer multiply each get their own stage. Lanes register the broadcast coefficients at their inputs. Every product wider than 8 x 8 takes two stages. SRAM read data is captured in a register next to the macro before any logic.
+
+Synthesis maps to LVT. Timing repair may use SLVT, and the SLVT share is measured after every stage and kept under 20% before the B-stepping, under the cap of 28%. The SRAM clock pins are balanced with the register tree. Hold repair uses RVT buffers and the kit's delay cells, and hold buffers stay under 10% of standard-cell area. The A-stepping repairs data-net slew to 100 ps wherever it can, and placement keeps local density low enough for buffers to go in next to hold endpoints, the macro channels above all.
+
+The macro has only a typical timing view, so every figure that rests on it is an estimate and carries a 10% derate.

@@ -1,0 +1,94 @@
+# ccp block settings, by stage
+
+# kit
+set platform_dir $::env(PLATFORM_DIR)
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef]
+set macro_master fakeram_256x64
+set macro_lefs [list $platform_dir/lef/$macro_master.lef]
+
+# Setup is judged at the slow corner. Synthesis maps to LVT, repair may take
+# SLVT, and hold repair uses RVT buffers.
+set lib_dir $platform_dir/lib/NLDM
+set slow_libs {}
+foreach vt {L SL R} {
+  foreach group {AO_${vt}VT_SS_nldm_211120.lib.gz INVBUF_${vt}VT_SS_nldm_220122.lib.gz \
+                 OA_${vt}VT_SS_nldm_211120.lib.gz SIMPLE_${vt}VT_SS_nldm_211120.lib.gz \
+                 SEQ_${vt}VT_SS_nldm_220123.lib} {
+    lappend slow_libs $lib_dir/asap7sc7p5t_[subst $group]
+  }
+}
+lappend slow_libs $lib_dir/$macro_master.lib
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*}
+
+# floorplan
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+
+# A core of 3,722 sites by 496 rows is 200.988 x 133.920 um (26,916 um2),
+# the planned 201 x 134 um at 3:2 until the outline is frozen.
+set core_sites 3722
+set core_rows 496
+set core_margin 2.160
+
+# Two rows of seven macros flush with the north and south core edges. Along a
+# row the macros alternate so that neighbours face each other across a 14 um
+# channel (pins on the west edge at R0), and the 41.9 um left over is shared by
+# the three gaps behind the pairs and the east end.
+set macro_w 16.720
+set macro_h 42.000
+set channel 14.000
+set macro_gap [expr {($core_sites * $site_width - 7 * $macro_w - 3 * $channel) / 4.0}]
+set north_row {u_res_y_ping u_res_cb_ping u_res_cr_ping u_tr_0 u_coef_y_ping u_coef_cb_ping u_coef_cr_ping}
+set south_row {u_res_y_pong u_res_cb_pong u_res_cr_pong u_tr_1 u_coef_y_pong u_coef_cb_pong u_coef_cr_pong}
+set north_orient {MY R0}
+set south_orient {R180 MX}
+
+# The 2 um halo on the three open sides of every macro keeps 10 um of each
+# channel for capture registers and hold buffers. With halos, a macro takes
+# 20.72 x 44 um, so the 14 of them leave about 14,200 um2 for cells.
+set macro_halo 2.000
+
+# pins: prefix, side, layers
+set pin_sides {
+  lu_        west  {M4 M6}
+  ch_        west  {M4 M6}
+  dec_       east  {M4 M6}
+  rp_        north {M5}
+  scan_      north {M5}
+  test_mode  north {M5}
+  clk        north {M5}
+  rclk       north {M5}
+  rst_n      north {M5}
+  rrst_n     north {M5}
+}
+# clk within this x range of the north edge, core coordinates
+set clk_window {96.0 105.0}
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set reserved_layer M7
+set reserved_every 3
+
+# taps
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# scan
+set scan_chains 16
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_enable_port scan_en
+set scan_swap {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+               DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+               DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L}
+set sync_modules {ccp_sync ccp_reset_sync}
+
+# placement
+set place_density 0.62
+set max_transition_repair 100
