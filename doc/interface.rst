@@ -134,7 +134,7 @@ Descriptor
      - lambda_exponent
      - e, 0 to 31
 
-Lambda is ``m * 2^(e - 10)`` squared residual steps per bit. A floating field covers the whole 12-bit QP range: the HEVC encoder's usual lambda runs from about 0.04 at QP' 0 to about 1.2 million at QP' 75 at this scale, and m keeps at least 11 significant bits over all of it. The descriptor of every other beat of the block is ignored, and so is the tag of every other luma beat.
+Lambda is ``m * 2^(e - 10)`` squared residual steps per bit. A floating field covers the whole 12-bit QP range: the HEVC encoder's usual lambda runs from about 0.04 at QP' 0 to about 1.2 million at QP' 75 at this scale, and m keeps 11 significant bits wherever lambda is 1 or more (about QP' 15 and up); below that e is 0 and m alone carries the value. The descriptor of every other beat of the block is ignored, and so is the tag of every other luma beat.
 
 Decision word
 ~~~~~~~~~~~~~

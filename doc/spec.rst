@@ -35,7 +35,7 @@ Syy = 0                0
 otherwise              1
 =====================  ==============
 
-The weight takes the sign of Syc (negative Syc gives a negative weight). The thresholds 1/16, 3/16, 3/8 and 3/4 lie half way between neighbouring weights, so the rule rounds Syc/Syy to the nearest of the nine weights, and a ratio exactly on a threshold goes to the larger magnitude. No division is needed. Syy needs 35 bits and Syc 37 bits including sign for a 32 x 32 block of full-scale samples.
+The weight takes the sign of Syc (negative Syc gives a negative weight). The thresholds 1/16, 3/16, 3/8 and 3/4 lie half way between neighbouring weights, so the rule rounds Syc/Syy to the nearest of the nine weights, and a ratio exactly on a threshold goes to the larger magnitude. No division is needed. Syy needs 35 bits and Syc 36 bits including sign for a 32 x 32 block of full-scale samples.
 
 The nine weights are indexed 0 to 8 in the order -1, -1/2, -1/4, -1/8, 0, 1/8, 1/4, 1/2, 1. Weight index i stands for the scale value ``v`` (ResScaleVal) with ``w = v/8``: v = -8, -4, -2, -1, 0, 1, 2, 4, 8. The codes in the decision word are the standard's syntax elements: ``log2_res_scale_abs_plus1`` is 0 for v = 0 and log2|v| + 1 otherwise, and ``res_scale_sign_flag`` is 1 for negative v.
 
@@ -52,7 +52,7 @@ Here k is the horizontal and v the vertical frequency. The engines use the even-
 Candidates
 ~~~~~~~~~~
 
-For a chroma component with fitted weight index f the candidate list is zero, the fitted weight, its lower neighbour and its upper neighbour in index order, where they exist, with repeats removed and the first occurrence kept: ``[4, f, f-1, f+1]``. A fitted weight of zero gives [0, -1/8, 1/8], a fitted 1/8 gives [0, 1/8, 1/4], a fitted -1 gives [0, -1, -1/2], and any other weight gives four candidates. When the register bit CONTROL.NEIGHBOURS_OFF is set, the list is only ``[4, f]`` with repeats removed. The block's list is the Cb list followed by the Cr list, so it holds two to eight candidates, and a candidate's position in it is its candidate index.
+For a chroma component with fitted weight index f the candidate list is zero, the fitted weight, its lower neighbour and its upper neighbour in index order, where they exist, with repeats removed and the first occurrence kept: ``[4, f, f-1, f+1]``. A fitted weight of zero gives [0, -1/8, 1/8], a fitted 1/8 gives [0, 1/8, 1/4], a fitted -1/8 gives [0, -1/8, -1/4], a fitted 1 gives [0, 1, 1/2] and a fitted -1 gives [0, -1, -1/2]. The other four weights (plus or minus 1/4 and 1/2) give four candidates. When the register bit CONTROL.NEIGHBOURS_OFF is set, the list is only ``[4, f]`` with repeats removed. The block's list is the Cb list followed by the Cr list, so it holds two to eight candidates, and a candidate's position in it is its candidate index.
 
 Scoring a candidate
 ~~~~~~~~~~~~~~~~~~~
@@ -62,7 +62,7 @@ A candidate (component C, scale value v, the component's QP', the block's lambda
 * difference: ``d = C - ((v * Y) >> 3)`` (18-bit signed), and ``a = |d|``
 * quantization shift: ``qbits = 15 + per - s`` (the standard's 14 + per plus a transform shift of 3 - log2(N) at 12 bits), 12 to 27
 * dead-zone quantization: ``level = min(32767, (a * Q[rem] + (171 << (qbits - 9))) >> qbits)``; the offset is 171/512 of a step
-* reconstruction: ``recon = min(32767, ((level * I[rem]) << (per + 4) + (1 << (s + 8))) >> (s + 9))``, the standard's scaling with a flat matrix (m = 16) and ``bdShift = s + 9``
+* reconstruction: ``recon = min(32767, (((level * I[rem]) << (per + 4)) + (1 << (s + 8))) >> (s + 9))``, the standard's scaling with a flat matrix (m = 16) and ``bdShift = s + 9``
 * distortion: ``dist = (a - recon)^2``
 
 The rate is an estimate in bits that follows the standard's binarization, with every bin counted as one bit, contexts ignored, and no limit on the number of greater-than-one flags. The coefficients of each 4 x 4 sub-block are visited in reverse diagonal scan order (below). With the Rice parameter k, which is 0 at the first coefficient of every sub-block, a coefficient of level L costs
@@ -86,7 +86,7 @@ Cost
 The distortion is measured on coefficients, whose energy gain over the residual is ``2^(2(3 - log2 N))`` at 12 bits (4 at 4 x 4, 1/16 at 32 x 32). It is brought to a common scale before the rate is added:
 
 * ``Dq = D << (2s)``, in units of a quarter of a squared residual step
-* ``lambdaR = ((R * m) << e) >> 8``, with the lambda field's exponent e and mantissa m (interface specification, Descriptor)
+* ``lambdaR = ((R * m) << e) >> 8``, computed exactly before it saturates, with the lambda field's exponent e and mantissa m (interface specification, Descriptor)
 * ``J = Dq + lambdaR``
 
 So lambda in squared residual steps per bit is ``m * 2^(e - 10)``. Each of Dq, lambdaR and J saturates at 2^48 - 1. For each chroma component the candidate with the lowest J wins, and of equal costs the one with the lower candidate index.

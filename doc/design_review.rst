@@ -1,0 +1,96 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, and a second time later, by working concrete cases through it. Each row is a case that failed on the plan as it stood, with the fix that the specification now carries and the test or run that covers it. Test names are the bench runs of tb/README.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix, or the reason for none
+     - covered by
+   * - 1
+     - Buffer halves held one block each. In z-order content (64 4x4 blocks, a 32x32, 64 4x4, a 32x32) the lanes sat idle about 1,970 cycles while each 32x32 block was ingested and transformed, about 10,080 cycles per 64x64 area at LANES = 3 against 8,230.
+     - serious
+     - The ping and pong macros of a component form one ring, so small blocks queue ahead of a large one, and 16 block slots decouple the stages.
+     - run ctu, figure cycles_per_ctu (at most 8,230)
+   * - 2
+     - All three components of a small block shared one transpose macro, so column reads waited for the last row write; an isolated 4x4 block took 82 to 85 cycles at LANES = 2.
+     - serious
+     - Components alternate between the transpose macros at every size; four-point passes take four samples per cycle; a LANES value is accepted only with a measured 4x4 latency of 80 or less.
+     - run latency, figure latency_4x4 (at most 80)
+   * - 3
+     - Lanes working in lockstep on one component spent two rounds per component, so a 32x32 block with eight distinct candidates took four rounds at LANES = 3 (about 2,110 cycles).
+     - serious
+     - Lanes share scan positions: the Y, Cb and Cr pair of a position goes to every lane, and each lane gets its own component and weight per round.
+     - run workload with weights of plus or minus 1/4 and 1/2, figure cycles_per_block (at most 1,600)
+   * - 4
+     - Under a reset of one side of the register crossing, cleared read data or acknowledge was still taken by the other side, and a write could be lost or done twice.
+     - serious
+     - Held address, data, direction and read data have no reset; only request, acknowledge and state machines do; a new request starts only when the synchronized acknowledge is low; rp_ack is masked by both domains' resets. The interface specification tabulates each phase.
+     - runs reset_rclk and reset_reg_phases
+   * - 5
+     - Units behind clock gates never saw their synchronous reset, because the functional enables were 0 during reset and the gated clock stood still.
+     - serious
+     - Every clock gate's enable is the functional enable or the domain's reset; the minimum reset length covers it.
+     - four-state reset simulation; gate-level runs from random and all-ones starts
+   * - 6
+     - A transfer completed in the cycle in which reset asserted, because a synchronously reset ready stays high until the next edge.
+     - moderate
+     - Ready and valid outputs are registers ANDed with a port-enable register on the same clock, cleared on the first edge of the reset; that edge's transfer is the last before the reset and is cleared with it (see also case 14).
+     - run reset_clk, with assertions that no handshake completes while rst_n is low
+   * - 7
+     - Distortion on coefficients changes scale 64 times between 4x4 and 32x32, so one lambda chose weight 0 on a 32x32 block that should have saved 24,000 in cost.
+     - moderate
+     - Distortion is brought to a common residual scale (Dq = D << 2s) before lambda*R is added; lambda's unit is given.
+     - run sizes against the model at all four sizes
+   * - 8
+     - 20-bit cost fields overflowed: a quantized-to-zero 32x32 block at high QP costs about 2.6 million.
+     - moderate
+     - Costs are 48 bits inside, saturating, and the word carries a monotonic 20-bit floating value.
+     - run extremes against the model
+   * - 9
+     - Single-stage products of 16 x 15 bits needed 950 to 1,000 ps at SS against 970 ps.
+     - serious
+     - Every product wider than 8 x 8 takes two stages.
+     - placed timing at SS (runs/)
+   * - 10
+     - 52% of the core less macros is not what the placer sees; halos and gaps took about 2,800 um2, so cells started near 64% and the channels filled.
+     - serious
+     - Utilization is cell area over the core less macros and halos, measured by the project's layout check; the core is about 27,000 um2 until freeze; channels are about 14 um.
+     - layout check in CI; moved-cell count of the B-stepping run
+   * - 11
+     - A reset on every register added about 11,000 gates and a 1 GHz reset net.
+     - moderate
+     - Only control state has a reset.
+     - cell count at first synthesis (runs/)
+   * - 12
+     - The A-stepping repaired slew only to 120 ps, leaving nets between 100 and 120 ps to the ECO.
+     - moderate
+     - The A-stepping flow repairs data-net slew to 100 ps wherever it can.
+     - transition figures of both revisions' sign-off runs
+   * - 13
+     - With ping-pong halves that close on whole blocks, a half holding block A and the first half of block B could not pass to the transforms; a core that waits for A's weight before finishing B then hung the unit.
+     - serious
+     - Rings replace closing halves: the row engine reads any complete block, whether or not ingest has started the next one in the same macro; its read wins and ingest's write waits.
+     - run stall_hold
+   * - 14
+     - With the port masks cleared asynchronously by rst_n, rp_ack and the stream handshakes fell inside a running master's setup window.
+     - serious
+     - The masks are port-enable registers on each port's own clock, so outputs change only on clock edges; the minimum reset length covers the extra edge.
+     - run reset_clk and reset_reg_phases; timing of the port-enable registers in sign-off
+   * - 15
+     - A 16-bit lambda in fixed point cannot cover the 12-bit QP range: it was 0 below QP' 24, so the decision ignored rate at low QP.
+     - moderate
+     - Lambda is a floating field (5-bit exponent, 11-bit mantissa), shifted by its exponent after the product.
+     - run extremes (lambda at its ends); run sizes
+   * - 16
+     - After rst_n alone, a sender that continued its streams left luma and chroma misaligned for good, because neither stream marks a block's first beat.
+     - moderate
+     - Integration rule: after rst_n both senders restart at the first beat of the interrupted block.
+     - run reset_clk, with unequal FIFO levels at the reset
+
+Also noted, not a fault: with every third M7 track reserved, via stacks through M7 must be single-track vias between reserved tracks.
