@@ -260,6 +260,8 @@ Register access across a reset. Every access is carried out once or not at all, 
      - rp_ack falls; nothing is repeated
      - rp_ack falls; nothing is repeated
 
+If the master lowers rp_req while such a repeated access is still in flight (because it had already seen rp_ack for it), the unit completes the access but does not raise rp_ack for it, so an acknowledge never answers a request that is no longer held.
+
 A read is never acknowledged with data from before a reset of the clk domain that ended after the read was carried out: the acknowledge path from the clk side is cleared by that reset.
 
 Integration rules
