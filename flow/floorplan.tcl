@@ -25,8 +25,9 @@ proc place_row {names orients y} {
   set x $::core_margin
   foreach name $names orient [concat $orients $orients $orients [lindex $orients 0]] index {0 1 2 3 4 5 6} {
     set inst [macro_of $name]
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
-    $inst setPlacementStatus FIRM
+    set on_site [expr {$::core_margin + round(($x - $::core_margin) / $::site_width) * $::site_width}]
+    place_macro -macro_name [$inst getName] -location [list $on_site $y] -orientation $orient
+    $inst setPlacementStatus LOCKED
     if {$index % 2 == 0} {
       set x [expr {$x + $::macro_w + $::channel}]
     } else {
@@ -57,7 +58,12 @@ proc ports_with_prefix {prefix} {
 set band_low [expr {$core_margin + $macro_h + $macro_halo}]
 set band_high [expr {$core_y2 - $macro_h - $macro_halo}]
 foreach {prefix side layers} $pin_sides {
-  set names [ports_with_prefix $prefix]
+  set names {}
+  foreach name [ports_with_prefix $prefix] {
+    if {![string match $scan_in_port* $name] && ![string match $scan_out_port* $name]} {
+      lappend names $name
+    }
+  }
   switch $side {
     west  { set region left:$band_low-$band_high }
     east  { set region right:$band_low-$band_high }
@@ -68,11 +74,19 @@ foreach {prefix side layers} $pin_sides {
   }
   set_io_pin_constraint -pin_names $names -region $region
 }
+# Chain i is stitched in the i-th strip from the west, so its scan_in and
+# scan_out pins stand side by side over that strip.
+set strip [expr {$core_sites * $site_width / $scan_chains}]
+set top [expr {double([[$block getDieArea] yMax]) / [$block getDbUnitsPerMicron]}]
+for {set i 0} {$i < $scan_chains} {incr i} {
+  set x [expr {$core_margin + ($i + 0.5) * $strip}]
+  place_pin -pin_name $scan_in_port\[$i\] -layer M5 -location [list [expr {$x - 0.48}] $top] -force_to_die_boundary
+  place_pin -pin_name $scan_out_port\[$i\] -layer M5 -location [list [expr {$x + 0.48}] $top] -force_to_die_boundary
+}
 place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 0.2
 
 # Every third M7 track is blocked over the whole block and kept for the
 # reference-pixel bus that the core routes over us.
-set reserved [$block getTech]
 set reserved [[$block getTech] findLayer $reserved_layer]
 set grid [$block findTrackGrid $reserved]
 set half [expr {[$reserved getWidth] / 2}]

@@ -2,6 +2,11 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
+# A trial outline or setting, from a file outside the checkout
+if {[info exists ::env(PNR_SETTINGS)] && $::env(PNR_SETTINGS) ne ""} {
+  source $::env(PNR_SETTINGS)
+}
+
 set results_dir $::env(PNR_DIR)
 file mkdir $results_dir
 set_thread_count [expr {[info exists ::env(PNR_THREADS)] ? $::env(PNR_THREADS) : 8}]
@@ -19,10 +24,14 @@ proc read_constraints {} {
 }
 
 # Every stage after the floorplan starts from the database of the one before.
-proc load_stage {stage} {
+proc load_stage {stage {constraints 1}} {
   read_libraries
   read_db $::results_dir/$stage.odb
-  read_constraints
+  if {$constraints} {
+    read_constraints
+  } else {
+    set_dont_use $::dont_use
+  }
 }
 
 proc save_stage {stage} {
@@ -107,4 +116,62 @@ proc report_utilization {} {
   set free [expr {$core_area - $blocked}]
   puts [format "utilization: cells %.1f um2 over %.1f um2 (core %.1f less macros and halos %.1f) = %.1f%%" \
     $cell_area $free $core_area $blocked [expr {100.0 * $cell_area / $free}]]
+}
+
+# Scan chains as they stand, through the buffers and inverters that repair
+# puts on the stitched nets. Each line gives the inverters ahead of a stage,
+# so the shift test can follow the polarity.
+proc chain_loads {net inverted} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SI"} {
+      lappend found [list $inst $inverted]
+    } elseif {$pin eq "A" && [regexp {^(BUF|HB|CKBUF|INV|CKINV)} $master]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        set flip [expr {[regexp {^(INV|CKINV)} $master] ? 1 - $inverted : $inverted}]
+        lappend found {*}[chain_loads $output $flip]
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lappend found [list $bterm $inverted]
+  }
+  return $found
+}
+
+proc write_chains {file} {
+  set block [ord::get_db_block]
+  set stream [open $file w]
+  puts $stream "# chain position instance inverters_ahead (each scan flop has only QN and inverts too)"
+  for {set index 0} {$index < $::scan_chains} {incr index} {
+    set net [[$block findBTerm $::scan_in_port\[$index\]] getNet]
+    set position 0
+    while {$net ne "NULL" && $position <= 100000} {
+      set loads [chain_loads $net 0]
+      set stage {}
+      foreach load $loads {
+        lassign $load object inverted
+        if {[$object getTypeName] eq "dbInst" || [$object getName] eq "$::scan_out_port\[$index\]"} {
+          lappend stage $load
+        }
+      }
+      if {[llength $stage] != 1} {
+        close $stream
+        error "scan: chain $index does not continue after $position flops"
+      }
+      lassign [lindex $stage 0] object inverted
+      if {[$object getTypeName] ne "dbInst"} {
+        puts $stream "$index $position $::scan_out_port\[$index\] $inverted"
+        break
+      }
+      puts $stream "$index $position [string map {\\ {}} [$object getName]] $inverted"
+      set net [[$object findITerm QN] getNet]
+      incr position
+    }
+  }
+  close $stream
 }

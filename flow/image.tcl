@@ -1,0 +1,14 @@
+# Picture of a placed DEF
+
+source [file join [file dirname [info script]] settings.tcl]
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_def $::env(PNR_IMAGE_DEF)
+
+# cells, macros and pins without the supply grid
+save_image -resolution 0.15 \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $::env(PNR_IMAGE)

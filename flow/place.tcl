@@ -1,0 +1,43 @@
+# Placement: timing-driven global placement, electrical repair, legalization
+
+source [file join [file dirname [info script]] lib.tcl]
+
+load_stage scan
+set_routing_layers -signal $signal_layers -clock $clock_layers
+report_utilization
+
+# Every endpoint must be timed and every register clocked.
+check_setup -verbose -unconstrained_endpoints -no_clock > $results_dir/place_setup.rpt
+set stream [open $results_dir/place_setup.rpt]
+set gaps [string trim [read $stream]]
+close $stream
+if {$gaps ne ""} {
+  puts [join [lrange [split $gaps \n] 0 20] \n]
+  error "place: constraints leave endpoints or registers untimed"
+}
+
+global_placement -timing_driven -density $place_density
+
+# Slew is repaired to 100 ps where it can be, ahead of the sign-off limit of
+# 150 ps, so that the B-stepping finds few nets to mend.
+estimate_parasitics -placement
+set_max_transition $max_transition_repair [current_design]
+repair_design
+
+detailed_placement
+check_placement -verbose
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# reports
+estimate_parasitics -placement
+report_design_area
+report_vt_share
+report_worst_slack -max
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded
+
+write_chains $results_dir/scan_chains.txt
+save_stage place
