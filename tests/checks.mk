@@ -1,0 +1,27 @@
+# The project's own checks pass on a corrected case and fail, for the right reason, on the faulty one
+
+CASES := tests/cases
+CASES_OUT ?= build/checks/cases
+
+checks-on-faults:
+	@mkdir -p $(CASES_OUT)
+	@scripts/xreset_sim --netlist $(CASES)/xreset_unreset_ready/ccp.v > $(CASES_OUT)/xreset.out; \
+	  status=$$?; cat $(CASES_OUT)/xreset.out; \
+	  test $$status -ne 0 && grep -q "FAIL, unknown after reset on .*: lu_ready$$" $(CASES_OUT)/xreset.out
+	@python3 $(CASES)/scan_shift_skipped_flop/make_case.py --fixed $(CASES_OUT)/scan_fixed
+	@scripts/scan_shift --netlist $(CASES_OUT)/scan_fixed/ccp.v --chains $(CASES_OUT)/scan_fixed/scan_chains.txt \
+	  > $(CASES_OUT)/scan_fixed.out && tail -1 $(CASES_OUT)/scan_fixed.out
+	@scripts/scan_shift --netlist $(CASES)/scan_shift_skipped_flop/ccp.v \
+	  --chains $(CASES)/scan_shift_skipped_flop/scan_chains.txt > $(CASES_OUT)/scan.out; \
+	  status=$$?; cat $(CASES_OUT)/scan.out; \
+	  test $$status -ne 0 && grep -q "^scan: chain 5 shifts as length 1 invert 1$$" $(CASES_OUT)/scan.out
+	@python3 $(CASES)/layout_figures_faults/make_case.py --fixed $(CASES_OUT)/layout_fixed.def
+	@LAYOUT_DEF=$(CASES_OUT)/layout_fixed.def openroad -no_splash -exit scripts/layout_figures.tcl \
+	  > $(CASES_OUT)/layout_fixed.out && grep "^layout_figures" $(CASES_OUT)/layout_fixed.out
+	@LAYOUT_DEF=$(CASES)/layout_figures_faults/faults.def openroad -no_splash -exit scripts/layout_figures.tcl \
+	  > $(CASES_OUT)/layout.out; \
+	  status=$$?; grep "^layout_figures" $(CASES_OUT)/layout.out; \
+	  test $$status -ne 0 && grep -q "FAIL, slvt, hold, reservation, wires$$" $(CASES_OUT)/layout.out
+	@echo "checks-on-faults: every check failed on its faulty case"
+
+.PHONY: checks-on-faults
