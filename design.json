@@ -1,0 +1,94 @@
+{
+  "top": "ccp",
+  "files": [
+    "rtl/ccp_pkg.sv",
+    "rtl/ccp_dct_pkg.sv",
+    "rtl/ccp_clock_gate.sv",
+    "rtl/ccp_coef_select.sv",
+    "rtl/ccp_column_transform.sv",
+    "rtl/ccp_dct_dot_product.sv",
+    "rtl/ccp_decide.sv",
+    "rtl/ccp_fit.sv",
+    "rtl/ccp_ingest.sv",
+    "rtl/ccp_lane.sv",
+    "rtl/ccp_register_port.sv",
+    "rtl/ccp_registers.sv",
+    "rtl/ccp_reset_sync.sv",
+    "rtl/ccp_row_transform.sv",
+    "rtl/ccp_sequencer.sv",
+    "rtl/ccp_sequencer_candidates.sv",
+    "rtl/ccp_sram.sv",
+    "rtl/ccp_stream_fifo.sv",
+    "rtl/ccp_sync.sv",
+    "rtl/ccp.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "rclk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rrst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "ccp_tb",
+    "files": [
+      "tb/ccp_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=ctu",
+      "+test=sizes",
+      "+test=extremes",
+      "+test=random +seed=1",
+      "+test=registers",
+      "+test=reset_clk",
+      "+test=reset_rclk",
+      "+test=reset_reg_phases",
+      "+test=stall_hold"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/ccp_model.py",
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_block",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
