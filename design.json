@@ -61,14 +61,15 @@
       "+test=workload",
       "+test=latency",
       "+test=ctu",
-      "+test=sizes",
-      "+test=extremes",
-      "+test=random +seed=1",
+      "+test=sizes +seed=3",
+      "+test=extremes +seed=4",
+      "+test=random +seed=5",
       "+test=registers",
-      "+test=reset_clk",
-      "+test=reset_rclk",
-      "+test=reset_reg_phases",
-      "+test=stall_hold"
+      "+test=reset_clk +seed=6",
+      "+test=reset_rclk +seed=7",
+      "+test=reset_reg_phases +seed=8",
+      "+test=stall_hold +seed=9",
+      "+test=random +seed=11"
     ]
   },
   "spec": "doc/spec.rst",
