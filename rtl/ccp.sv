@@ -539,9 +539,10 @@ module ccp
   );
 
   // coefficient rings: the column engine's write wins over the select's read
-  logic [2:0] coef_need;
+  logic [3:0] coef_need;
 
-  assign coef_need = {coef_need_cr, coef_need_cb, 1'b1};
+  // component code 3 is never written
+  assign coef_need = {1'b0, coef_need_cr, coef_need_cb, 1'b1};
   assign coef_read_grant = ~(coef_we & coef_need[coef_wcomp] & (coef_waddr[8] == coef_raddr[8]));
 
   for (genvar half = 0; half < 2; half++) begin : g_coef_half

@@ -39,8 +39,8 @@ module ccp_dct_dot_product
   // products of four taps with each nibble of the coefficients, summed per group
   always_ff @(posedge clk) begin
     for (int group = 0; group < 4; group++) begin
-      logic signed [LOW_W-1:0]  low;
-      logic signed [HIGH_W-1:0] high;
+      automatic logic signed [LOW_W-1:0] low;
+      automatic logic signed [HIGH_W-1:0] high;
 
       low = '0;
       high = '0;
