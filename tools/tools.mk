@@ -1,0 +1,69 @@
+# Synthesis, layout, simulation and equivalence tools, included by the Makefile
+
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR
+
+TOP := ccp
+LANES ?= 3
+
+# RTL in compile order, from design.json or else from rtl/files.f
+ifneq ($(wildcard design.json),)
+RTL_FILES ?= $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
+else
+RTL_FILES ?= $(shell sed -e 's|//.*||' -e 's|#.*||' rtl/files.f)
+endif
+
+# synthesis
+SYN_DIR ?= build/syn
+SYN_SDC ?= constraints/func.sdc
+
+synth: $(SYN_DIR)/$(TOP).v $(SYN_DIR)/$(TOP).sdc
+
+$(SYN_DIR)/$(TOP).v: $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl
+	mkdir -p $(SYN_DIR)
+	SYN_TOP=$(TOP) SYN_OUT=$(SYN_DIR) SYN_SDC=$(SYN_SDC) SYN_PARAMS="LANES=$(LANES)" SYN_FILES="$(RTL_FILES)" \
+	  $(SYNTH) tools/synth.tcl > $(SYN_DIR)/synth.log 2>&1 || (tail -20 $(SYN_DIR)/synth.log; exit 1)
+	grep -E '^(Warning|Error|Note: \[FLOW-04)' $(SYN_DIR)/synth.log || true
+
+# The layout reads the mode files from the checkout, wherever it runs.
+$(SYN_DIR)/$(TOP).sdc: $(SYN_SDC)
+	mkdir -p $(SYN_DIR)
+	echo "source $(abspath $(SYN_SDC))" > $@
+
+# layout
+PNR_THREADS ?= 8
+PNR_RUN := $(PNR) -no_splash -exit
+
+# simulation
+SIM_RUN := $(SIM) sim
+SIM_VERILATE := $(SIM) verilate
+
+# Equivalence of a netlist with the RTL. The checker refuses paths through links and inputs
+# in its own folder, so it runs in the resolved build folder with its inputs one level down.
+# Scan is held off and the scan outputs, which only the layout drives, are left out.
+EQUIV_NETLIST ?= $(SYN_DIR)/$(TOP).v
+EQUIV_DIR ?= build/equiv
+comma := ,
+EQUIV_LIBS := $(foreach vt,L SL R,$(foreach group,AO_$(vt)VT_SS_nldm_211120.lib.gz INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+  OA_$(vt)VT_SS_nldm_211120.lib.gz SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz SEQ_$(vt)VT_SS_nldm_220123.lib,\
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+equiv: $(EQUIV_NETLIST) $(SYN_DIR)/$(TOP).v
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(SYNTH) ref --top $(TOP) -G LANES=$(LANES) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+	  -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 || (cat $(EQUIV_DIR)/ref.log; exit 1)
+	perl -0pe 's/,\s*scan_out\s*\)/)/; s/\boutput\s*\[15:0\]\s*scan_out\s*;/wire [15:0] scan_out;/' \
+	  $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/netlist.v
+	cp -r $(SYN_DIR)/stages $(EQUIV_DIR)/in/stages
+	sed -e "s|@TOP@|$(TOP)|g" -e "s|@LIBS@|$(subst ' ','$(comma) ',$(foreach lib,$(EQUIV_LIBS),'$(realpath $(lib))'))|" \
+	  tools/eqcheck.yaml > $(EQUIV_DIR)/job.yaml
+	cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV) --config job.yaml
+
+.PHONY: synth equiv
