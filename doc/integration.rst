@@ -1,0 +1,55 @@
+Integration notes
+=================
+
+The unit is one hard block, ``ccp``, placed once per encoder core. This note gives what the core's floorplan, clocking, power and timing need from it. Ports, registers and reset rules are in the interface specification (doc/interface.rst).
+
+Hand-off views
+--------------
+
+``make handoff`` builds, for each revision (A-stepping from build/pnr, B-stepping from build/eco_b):
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+   * - routed database
+     - final.odb and final.def
+   * - GDS
+     - final.gds
+   * - LEF abstract
+     - ccp.lef
+   * - Liberty timing model, one per corner
+     - ccp_ss.lib, ccp_ff.lib (written in one session per corner, from an SDC without the driving cells)
+   * - netlist
+     - final.v
+   * - parasitics
+     - final_ss.spef, final_ff.spef
+   * - constraints
+     - constraints/func.sdc and constraints/shift.sdc with the files they source
+   * - pin order
+     - pins.csv (port, side, layer, position)
+
+Placement
+---------
+
+The block is a rectangle, long side east-west. Stream inputs are on the west edge, the decision stream on the east edge, and the register port, scan, clocks and resets on the north edge. The core's ingest should sit west of the block and its chroma path east of it.
+
+The block uses signal layers up to M7 and leaves every third M7 track free over its whole area for the core's reference-pixel bus. Routing over the block on those tracks needs no blockage from the core. M8 and M9 carry the block's power straps, and its supply pins are on M9.
+
+Clocks and resets
+-----------------
+
+clk (1.0 GHz) and rclk (200 MHz) are asynchronous. The block's tree starts at each clock pin; its insertion delay is reported in the run table. Port budgets in the constraints count from the mean clock arrival at the block's registers, so the core's timing of these ports should use the same reference.
+
+Both resets may be asserted at any time. Hold rst_n low for at least 20 ns and rrst_n for at least 20 ns, with both clocks running. After rst_n, the senders restart the interrupted blocks from their first beats (interface specification, Integration rules).
+
+Power
+-----
+
+Static IR drop is held within 3% per rail inside the block with each SRAM drawing 2 mW. The core's own drop adds to this, so its grid above M9 must leave room for it.
+
+Test
+----
+
+Sixteen scan chains run from scan_in[i] to scan_out[i], fifteen on clk and one on rclk. The chains invert; their lengths and polarities are in build/pnr/scan_chains.txt. In test, test_mode bypasses the reset synchronizers, and scan_en enables every clock gate.

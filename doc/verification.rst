@@ -1,0 +1,72 @@
+Verification
+============
+
+The unit is verified against a bit-exact reference model, by a top-level testbench written from the interface specification, and by the sign-off command's checks of function, logic, timing and layout. A few short scripts of our own cover what the command does not measure.
+
+Reference model
+---------------
+
+model/ccp_model.py computes the decision word of a block from its samples, descriptor, tag and the NEIGHBOURS_OFF bit, with the integer arithmetic of the specification. Its unit tests (model/test_model.py, run by ``make model-test``) check the fit rule at every threshold, the Rice code lengths against the standard's loop, the DCT, the quantizer, the cost and its encoding, the candidate lists and complete decision words. Each of those checks has a deliberately wrong expectation beside it that must fail.
+
+model/gen_cases.py writes the bench's cases into tests/cases/ from fixed seeds (tests/cases/README.rst gives the format). The generator asserts the property each case is meant to have, such as all eight candidates distinct in the workload, or a chosen weight other than the fitted one in the sizes case.
+
+Testbench
+---------
+
+tb/ccp_tb.sv drives the ports only. It compares every decision word with the model's, in order, with nothing lost or duplicated, and checks the handshake rules, the reset masks and the register protocol in every run. tb/README.rst lists its twelve runs. The three measuring runs fail over the specification's budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run
+     - budget
+   * - cycles_per_block
+     - workload (twelve 32 x 32 blocks back to back)
+     - 1,600
+   * - latency_4x4
+     - latency (isolated 4 x 4 blocks on an idle pipeline)
+     - 80
+   * - cycles_per_ctu
+     - ctu (64 x 64 areas of mixed sizes in z-order)
+     - 8,230
+
+The latency is counted from the clk edge on which the block's last residual beat transfers to the edge that sets dec_valid.
+
+Sign-off command
+----------------
+
+``signoff run signoff/ccp.toml`` runs the bench on the RTL and on both netlists from random and all-ones starts, coverage, mutants, equivalence, crossings, timing in both modes at the slow and fast corners, the layout checks, power, IR drop, DRC and LVS. CI runs the function checks on every landing (``make test``).
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - what it holds
+     - faulty case that it must refuse
+   * - scripts/check_layout.py
+     - utilization the plan's way, halos, pin sides and layers, macro order and orientation, routing layers, the M7 reservation, the 16 chains
+     - tests/cases/layout_macro_flipped.def
+   * - scripts/xreset_sim
+     - four-state simulation: no control output unknown after a reset of minimum length, with every clock-gate enable off
+     - tests/cases/xreset_unreset_ready
+   * - scripts/scan_shift
+     - a pattern shifted through all 16 chains of the final netlist, with each chain's inversion parity
+     - tests/cases/scan_shift_skipped_flop
+   * - scripts/layout_figures.tcl
+     - SLVT share (20% before the B-stepping, cap 28%), hold-buffer share of standard-cell area (10%), the M7 reservation against routed wires
+     - tests/cases/layout_figures_faults
+
+``make checks-on-faults`` runs each script on its faulty case and expects the failure. A script that cannot run (a missing file, an unparsed line, a crash or a time-out) fails.
+
+Scan chains invert, because the kit's scan flip-flop has only an inverted output. The layout flow writes each chain's order and the inverters ahead of each stage into build/pnr/scan_chains.txt, and scripts/scan_shift reads that file.
+
+Not covered
+-----------
+
+* Power-only changes, such as a clock-gate enable stuck on, cannot be seen at the ports; such mutants survive.
+* The bench runs at one clock ratio with a drifting phase; the rclk side is not swept over other ratios.
+* Gate-level timing simulation with delays is not run; timing rests on static analysis.
