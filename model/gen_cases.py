@@ -129,7 +129,9 @@ def case_workload(rng):
 
 
 def case_latency(rng):
-    plan = [(4, 4), (6, 2), (8, 0), (5, 7), (3, 1), (7, 6)]
+    # The last two fit -1/8 on one component and hold six candidates, as the first and third do.
+    # Their zero weight is the upper neighbour, and listing it twice would cost a round.
+    plan = [(4, 4), (6, 2), (8, 0), (5, 7), (3, 1), (7, 6), (3, 0), (4, 3)]
     blocks = []
     for number, (cb_index, cr_index) in enumerate(plan):
         qp = rng.randint(20, 45)
@@ -137,6 +139,9 @@ def case_latency(rng):
                                  chroma_deviation=10)
         assert fitted_pair(block) == (cb_index, cr_index), number
         blocks.append(block)
+    lengths = [len(model.candidate_list(cb_index)) + len(model.candidate_list(cr_index))
+               for cb_index, cr_index in plan]
+    assert lengths == [6, 8, 6, 7, 7, 8, 6, 6]
     return blocks
 
 
