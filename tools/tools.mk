@@ -48,22 +48,42 @@ SIM_VERILATE := $(SIM) verilate
 # in its own folder, so it runs in the resolved build folder with its inputs one level down.
 # Scan is held off and the scan outputs, which only the layout drives, are left out.
 EQUIV_NETLIST ?= $(SYN_DIR)/$(TOP).v
-EQUIV_DIR ?= build/equiv
+EQUIV_DIR ?= build/equiv/$(basename $(notdir $(EQUIV_NETLIST)))
 comma := ,
 EQUIV_LIBS := $(foreach vt,L SL R,$(foreach group,AO_$(vt)VT_SS_nldm_211120.lib.gz INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
   OA_$(vt)VT_SS_nldm_211120.lib.gz SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz SEQ_$(vt)VT_SS_nldm_220123.lib,\
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
+# reference, netlist copy, synthesis stages and job for netlist $(1) in folder $(2)
+define equiv_inputs
+rm -rf $(2)
+mkdir -p $(2)/in
+$(SYNTH) ref --top $(TOP) -G LANES=$(LANES) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+  -o $(2)/in/ref.v $(RTL_FILES) > $(2)/ref.log 2>&1 || (cat $(2)/ref.log; exit 1)
+perl -0pe 's/,\s*scan_out\s*\)/)/; s/\boutput\s*\[15:0\]\s*scan_out\s*;/wire [15:0] scan_out;/' \
+  $(1) > $(2)/in/netlist.v
+cp -r $(SYN_DIR)/stages $(2)/in/stages
+sed -e "s|@TOP@|$(TOP)|g" -e "s|@LIBS@|$(subst ' ','$(comma) ',$(foreach lib,$(EQUIV_LIBS),'$(realpath $(lib))'))|" \
+  tools/eqcheck.yaml > $(2)/job.yaml
+endef
+
 equiv: $(EQUIV_NETLIST) $(SYN_DIR)/$(TOP).v
-	rm -rf $(EQUIV_DIR)
-	mkdir -p $(EQUIV_DIR)/in
-	$(SYNTH) ref --top $(TOP) -G LANES=$(LANES) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
-	  -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 || (cat $(EQUIV_DIR)/ref.log; exit 1)
-	perl -0pe 's/,\s*scan_out\s*\)/)/; s/\boutput\s*\[15:0\]\s*scan_out\s*;/wire [15:0] scan_out;/' \
-	  $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/netlist.v
-	cp -r $(SYN_DIR)/stages $(EQUIV_DIR)/in/stages
-	sed -e "s|@TOP@|$(TOP)|g" -e "s|@LIBS@|$(subst ' ','$(comma) ',$(foreach lib,$(EQUIV_LIBS),'$(realpath $(lib))'))|" \
-	  tools/eqcheck.yaml > $(EQUIV_DIR)/job.yaml
+	$(call equiv_inputs,$(EQUIV_NETLIST),$(EQUIV_DIR))
 	cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV) --config job.yaml
 
-.PHONY: synth equiv
+# The layout's netlist at any stage, written from its database for the check.
+%.v: %.odb
+	echo "write_verilog $(abspath $@)" | $(PNR) -no_splash -exit -threads 1 -db $< /dev/stdin > $*_netlist.log 2>&1 \
+	  || (cat $*_netlist.log; exit 1)
+
+# The check must find one gate of the synthesized netlist changed from AND to OR.
+EQUIV_FAULT_DIR ?= build/equiv/changed_gate
+
+equiv-fault: $(SYN_DIR)/$(TOP).v
+	mkdir -p $(EQUIV_FAULT_DIR)
+	python3 tests/cases/equiv_changed_gate/make_case.py $< $(EQUIV_FAULT_DIR).v
+	$(call equiv_inputs,$(EQUIV_FAULT_DIR).v,$(EQUIV_FAULT_DIR))
+	cd "$$(realpath $(EQUIV_FAULT_DIR))" && { $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
+	  grep -E 'Found difference|Verdict' run.log; test $$status -eq 1 && grep -q 'Verdict: NOT-EQUIVALENT' run.log; }
+
+.PHONY: synth equiv equiv-fault
