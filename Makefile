@@ -35,11 +35,11 @@ place-equiv: place
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(PNR_DIR)/place.def
 
-test: model-test bench place layout-check layout-check-test place-equiv early checks-on-faults
+test: model-test bench synth equiv equiv-fault place layout-check layout-check-test place-equiv early checks-on-faults
 	@echo "test: all steps passed"
 
 # full sign-off of both revisions
-signoff: route finish
+signoff: finish $(PNR_DIR)/final.v
 	scripts/xreset_sim --netlist $(SYN_DIR)/$(TOP).v
 	scripts/scan_shift --netlist $(PNR_DIR)/final.v --chains $(PNR_DIR)/scan_chains.txt
 	LAYOUT_DEF=$(PNR_DIR)/final.def openroad -no_splash -exit scripts/layout_figures.tcl

@@ -3,13 +3,15 @@
 PNR_DIR ?= build/pnr
 PNR_NETLIST ?= $(SYN_DIR)/$(TOP).v
 PNR_SDC ?= $(SYN_DIR)/$(TOP).sdc
+PNR_SHIFT_SDC ?= constraints/shift.sdc
 PNR_RTL ?= $(RTL_FILES)
-PNR_STAGES := floorplan grid scan place
+PNR_STAGES := floorplan grid scan place cts route finish
 PNR_COMMON := flow/settings.tcl flow/lib.tcl
 
 export PNR_DIR := $(abspath $(PNR_DIR))
 export PNR_NETLIST := $(abspath $(PNR_NETLIST))
 export PNR_SDC := $(abspath $(PNR_SDC))
+export PNR_SHIFT_SDC := $(abspath $(PNR_SHIFT_SDC))
 export PNR_RTL := $(abspath $(PNR_RTL))
 export PNR_THREADS PNR_SETTINGS
 
@@ -21,26 +23,54 @@ PNR_INPUTS_place := $(wildcard constraints/*.sdc)
 PNR_BEFORE_grid := floorplan
 PNR_BEFORE_scan := grid
 PNR_BEFORE_place := scan
+PNR_INPUTS_cts := $(wildcard constraints/*.sdc)
+PNR_INPUTS_route := $(wildcard constraints/*.sdc)
+PNR_BEFORE_cts := place
+PNR_BEFORE_route := cts
+PNR_BEFORE_finish := route
+PNR_OUTPUT_finish := final
+
+# database that a stage writes
+pnr_product = $(PNR_DIR)/$(or $(PNR_OUTPUT_$(1)),$(1)).odb
 
 # A stage reruns only when the content of its inputs changes: its stamp holds
 # their checksums and is rewritten only when these differ.
 define pnr_stage
-$(PNR_DIR)/$(1).stamp: $(if $(PNR_BEFORE_$(1)),$(PNR_DIR)/$(PNR_BEFORE_$(1)).odb) FORCE
+$(PNR_DIR)/$(1).stamp: $(if $(PNR_BEFORE_$(1)),$(call pnr_product,$(PNR_BEFORE_$(1)))) FORCE
 	@mkdir -p $$(@D)
 	@sha256sum flow/$(1).tcl $(PNR_COMMON) $(PNR_INPUTS_$(1)) $$(filter %.odb,$$^) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-$(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).stamp
+$(call pnr_product,$(1)): $(PNR_DIR)/$(1).stamp
 	@echo "layout: $(1)"
 	@start=$$$$(date +%s); \
 	  $(PNR_RUN) -threads $(PNR_THREADS) -log $(PNR_DIR)/$(1).log flow/$(1).tcl > /dev/null \
 	  || { grep -E '^(Error|\[ERROR)' $(PNR_DIR)/$(1).log; exit 1; }; \
 	  echo "$(1) $$$$(( $$$$(date +%s) - start )) s" > $(PNR_DIR)/$(1).time
-	@grep -E '^(utilization|grid|scan: chain|vt|worst slack|tns)' $(PNR_DIR)/$(1).log || true
+	@grep -E '^(utilization|grid|scan: chain|vt|hold cells|worst slack|tns|overflow|drc)' $(PNR_DIR)/$(1).log || true
 
-$(1): $(PNR_DIR)/$(1).odb
+$(1): $(call pnr_product,$(1))
 endef
 $(foreach stage,$(PNR_STAGES),$(eval $(call pnr_stage,$(stage))))
+
+# B-stepping ECO on the routed base, in a folder of its own
+PNR_ECO_DIR ?= build/eco_b
+export PNR_ECO_DIR := $(abspath $(PNR_ECO_DIR))
+
+$(PNR_ECO_DIR)/eco_b.stamp: $(PNR_DIR)/final.odb FORCE
+	@mkdir -p $(@D)
+	@sha256sum flow/eco_b.tcl $(PNR_COMMON) $(wildcard constraints/*.sdc) $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(PNR_ECO_DIR)/final.odb: $(PNR_ECO_DIR)/eco_b.stamp
+	@echo "layout: eco_b"
+	@start=$$(date +%s); \
+	  $(PNR_RUN) -threads $(PNR_THREADS) -log $(PNR_ECO_DIR)/eco_b.log flow/eco_b.tcl > /dev/null \
+	  || { grep -E '^(Error|\[ERROR)' $(PNR_ECO_DIR)/eco_b.log; exit 1; }; \
+	  echo "eco_b $$(( $$(date +%s) - start )) s" > $(PNR_ECO_DIR)/eco_b.time
+	@grep -E '^(eco|utilization|vt|hold cells|worst slack|tns|drc)' $(PNR_ECO_DIR)/eco_b.log || true
+
+eco_b: $(PNR_ECO_DIR)/final.odb
 
 # floorplan and scan targets on the placed design
 layout-check: $(PNR_DIR)/place.odb
@@ -51,11 +81,28 @@ layout-check: $(PNR_DIR)/place.odb
 layout-check-test:
 	! python3 scripts/check_layout.py tests/cases/layout_macro_flipped.def --checks macros
 
-# picture of the placed block, drawn by OpenROAD from the DEF
+# pictures of the placed and the routed block, drawn by OpenROAD from the DEF
 layout-image: $(PNR_DIR)/place.png
-$(PNR_DIR)/place.png: $(PNR_DIR)/place.odb flow/image.tcl
-	QT_QPA_PLATFORM=offscreen PNR_IMAGE_DEF=$(PNR_DIR)/place.def PNR_IMAGE=$@ \
-	  openroad -no_splash -exit flow/image.tcl > $(PNR_DIR)/image.log 2>&1
+layout-final-image: $(PNR_DIR)/final.png
+$(PNR_DIR)/%.png: $(PNR_DIR)/%.odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen PNR_IMAGE_DEF=$(PNR_DIR)/$*.def PNR_IMAGE=$@ \
+	  openroad -no_splash -exit flow/image.tcl > $(PNR_DIR)/$*_image.log 2>&1
 
-.PHONY: $(PNR_STAGES) layout-check layout-check-test layout-image FORCE
+.PHONY: $(PNR_STAGES) eco_b layout-check layout-check-test layout-image layout-final-image FORCE
 FORCE:
+
+# hand-off views of a revision: PNR_VIEW_REVISION is a stage folder that holds final.odb
+VIEWS_REVISION ?= $(PNR_DIR)
+VIEWS_DIR ?= $(VIEWS_REVISION)/views
+VIEWS_SDC ?= $(PNR_SDC)
+
+views: $(VIEWS_REVISION)/final.odb flow/views.tcl
+	mkdir -p $(VIEWS_DIR)
+	for corner in slow fast; do \
+	  PNR_DIR=$(abspath $(VIEWS_REVISION)) PNR_VIEWS=$(abspath $(VIEWS_DIR)) PNR_VIEW_CORNER=$$corner PNR_SDC=$(abspath $(VIEWS_SDC)) \
+	    $(PNR_RUN) -threads $(PNR_THREADS) -log $(VIEWS_DIR)/views_$$corner.log flow/views.tcl > /dev/null \
+	    || { grep -E '^(Error|\[ERROR)' $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(VIEWS_REVISION)/final.def $(VIEWS_REVISION)/final.gds $(VIEWS_DIR)/
+
+.PHONY: views

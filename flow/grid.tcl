@@ -58,6 +58,16 @@ foreach x $track_x index [lsearch -all $track_x *] {
 set stack [list [$tech findVia VIA67] [$tech findVia VIA78] [$tech findVia VIA89]]
 set edge [um 0.04]
 set row_offset [um 0.057]
+
+# The landing pads of lone cuts are below the minimum area of M7 and M8
+# (0.0022 and 0.0075 um2), so each column of cuts gets one M7 bar along its
+# own track and each row one M8 bar across the M9 strap.
+set m7 [$tech findLayer M7]
+set m8 [$tech findLayer M8]
+set m7_half [expr {[$m7 getWidth] / 2}]
+set m8_half [expr {[$m8 getWidth] / 2}]
+set m7_reach [um 0.027]
+set m8_reach [um 0.1]
 foreach name {VDD VSS} {
   set net [$block findNet $name]
   set swire [lindex [$net getSWires] 0]
@@ -70,15 +80,28 @@ foreach name {VDD VSS} {
       if {$u2 <= $x1 || $u1 >= $x2 || $v2 <= $y1 || $v1 >= $y2} {
         continue
       }
+      set columns {}
       foreach x $free_x {
         if {$x < max($u1, $x1) + $edge || $x > min($u2, $x2) - $edge} {
           continue
         }
+        lappend columns $x
         foreach y [list [expr {$yc - $row_offset}] [expr {$yc + $row_offset}]] {
           foreach via $stack {
             odb::dbSBox_create $swire $via $x $y STRIPE
           }
           incr count
+        }
+        # one M7 bar over both cuts of the column
+        odb::dbSBox_create $swire $m7 [expr {$x - $m7_half}] [expr {$yc - $row_offset - $m7_reach}] \
+          [expr {$x + $m7_half}] [expr {$yc + $row_offset + $m7_reach}] STRIPE
+      }
+      # one M8 bar along each row of cuts
+      if {[llength $columns] > 0} {
+        set left [expr {[lindex $columns 0] - $m8_reach}]
+        set right [expr {[lindex $columns end] + $m8_reach}]
+        foreach y [list [expr {$yc - $row_offset}] [expr {$yc + $row_offset}]] {
+          odb::dbSBox_create $swire $m8 $left [expr {$y - $m8_half}] $right [expr {$y + $m8_half}] STRIPE
         }
       }
     }

@@ -1,6 +1,7 @@
 # Shared procedures of the layout flow
 
-source [file join [file dirname [info script]] settings.tcl]
+set flow_dir [file dirname [info script]]
+source [file join $flow_dir settings.tcl]
 
 # A trial outline or setting, from a file outside the checkout
 if {[info exists ::env(PNR_SETTINGS)] && $::env(PNR_SETTINGS) ne ""} {
@@ -11,9 +12,19 @@ set results_dir $::env(PNR_DIR)
 file mkdir $results_dir
 set_thread_count [expr {[info exists ::env(PNR_THREADS)] ? $::env(PNR_THREADS) : 8}]
 
-proc read_libraries {} {
-  foreach lib $::slow_libs {
-    read_liberty $lib
+# Libraries of the slow corner, or of every corner named
+proc read_libraries {{corners slow}} {
+  if {[llength $corners] == 1} {
+    foreach lib [set ::${corners}_libs] {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [set ::${corner}_libs] {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
@@ -24,14 +35,88 @@ proc read_constraints {} {
 }
 
 # Every stage after the floorplan starts from the database of the one before.
-proc load_stage {stage {constraints 1}} {
-  read_libraries
+proc load_stage {stage {constraints 1} {corners slow}} {
+  read_libraries $corners
   read_db $::results_dir/$stage.odb
   if {$constraints} {
     read_constraints
   } else {
     set_dont_use $::dont_use
   }
+}
+
+# Once the tree is built, the functional and the shift mode are timed side by
+# side, each at both corners, so that repairs also see the shift paths (scan
+# enable, QN to SI, the resets) with their own constraints.
+proc read_modes {} {
+  read_sdc -mode func $::env(PNR_SDC)
+  read_sdc -mode shift $::env(PNR_SHIFT_SDC)
+  define_scene shift_slow -mode shift -liberty $::slow_libs
+  define_scene shift_fast -mode shift -liberty $::fast_libs
+  set_mode func
+}
+
+# a constraint set in both modes
+proc in_every_mode {command} {
+  foreach mode {func shift} {
+    set_mode $mode
+    uplevel 1 $command
+  }
+  set_mode func
+}
+
+# Setup repair and the tree keep to LVT and SLVT; hold repair takes RVT
+# buffers and delay cells.
+proc use_setup_cells {} {
+  unset_dont_use {BUF*_ASAP7_75t_L BUF*_ASAP7_75t_SL HB*_ASAP7_75t_L HB*_ASAP7_75t_SL}
+  set_dont_use $::dont_use
+  set_dont_use {*_ASAP7_75t_R}
+}
+
+# Setup repair also pads the hold paths that its sizing breaks, with the
+# buffers that it may use. Those become their RVT twins, same footprint.
+proc hold_buffers_to_rvt {} {
+  set db [ord::get_db]
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[string match hold* [$inst getName]] && [regexp {^(BUFx\w+_ASAP7_75t_)(L|SL)$} $name all stem]} {
+      if {[$inst isDoNotTouch]} {
+        continue
+      }
+      $inst swapMaster [$db findMaster ${stem}R]
+      incr count
+    }
+  }
+  puts "hold cells: $count hold buffers of setup repair made RVT"
+}
+
+proc use_hold_cells {} {
+  unset_dont_use {*_ASAP7_75t_R}
+  set_dont_use {BUF*_ASAP7_75t_L BUF*_ASAP7_75t_SL HB*_ASAP7_75t_L HB*_ASAP7_75t_SL}
+  unset_dont_use $::hold_cells
+}
+
+# GDS, streamed by KLayout from a DEF over the kit's cell layouts
+proc stream_gds {def gds} {
+  set cell_gds {}
+  foreach vt {L SL R} {
+    lappend cell_gds $::platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds
+  }
+  puts [exec klayout -zz -r [file join $::flow_dir gds.py] \
+    -rd tech=$::platform_dir/KLayout/asap7.lyt \
+    -rd def=$def \
+    -rd lefs=[join [concat [list $::tech_lef] $::cell_lefs $::macro_lefs]] \
+    -rd cells=[join $cell_gds] \
+    -rd out=$gds 2>@1]
+}
+
+# markers in a report of the router's checker
+proc routing_violations {report} {
+  set stream [open $report]
+  set count [regexp -all -line {^violation type:} [read $stream]]
+  close $stream
+  return $count
 }
 
 proc save_stage {stage} {
@@ -90,6 +175,28 @@ proc report_vt_share {} {
   puts [format "vt: %d of %d cells SLVT (%.1f%%)" $slvt $total [expr {100.0 * $slvt / max($total, 1)}]]
 }
 
+# Cells of the hold set (RVT buffers and delay cells) and their share of
+# standard-cell area
+proc report_hold_cells {} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set count 0
+  set area 0.0
+  set total 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![string match CORE* [$master getType]] || [$master getType] eq "CORE_SPACER"} {
+      continue
+    }
+    set cell_area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set total [expr {$total + $cell_area}]
+    if {[$master getName] in $::hold_cells} {
+      incr count
+      set area [expr {$area + $cell_area}]
+    }
+  }
+  puts [format "hold cells: %d, %.1f um2 (%.2f%% of standard-cell area)" $count $area [expr {100.0 * $area / max($total, 1)}]]
+}
+
 # Standard-cell area over core less macros and their halos.
 proc report_utilization {} {
   set block [ord::get_db_block]
@@ -109,7 +216,7 @@ proc report_utilization {} {
       set x2 [expr {min([$box xMax] + $halo, [$core xMax])}]
       set y2 [expr {min([$box yMax] + $halo, [$core yMax])}]
       set blocked [expr {$blocked + double($x2 - $x1) * ($y2 - $y1) / $dbu / $dbu}]
-    } elseif {[string match CORE* [$master getType]]} {
+    } elseif {[string match CORE* [$master getType]] && [$master getType] ne "CORE_SPACER"} {
       set cell_area [expr {$cell_area + $area}]
     }
   }

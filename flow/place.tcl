@@ -16,6 +16,10 @@ if {$gaps ne ""} {
   error "place: constraints leave endpoints or registers untimed"
 }
 
+# Every port that switches gets a buffer of its own, and later repairs keep it.
+set_opt_config -keep_port_buffers 1
+buffer_ports
+
 global_placement -timing_driven -density $place_density
 
 # Slew is repaired to 100 ps where it can be, ahead of the sign-off limit of
