@@ -208,7 +208,7 @@ Modes and scan
      - 1
      - timed input
 
-The design is full scan. Every flip-flop except the synchronizers' first stages and the reset synchronizers is on one of 16 chains from scan_in[i] to scan_out[i]. A chain holds one clock domain, and no chain ends on a synchronizer. ASAP7's scan flip-flop has only an inverted output, so a chain may invert: the shift test in doc/verification.rst accounts for each chain's parity.
+The design is full scan. Every flip-flop except the synchronizers' first stages and the reset synchronizers is on one of 16 chains from scan_in[i] to scan_out[i]. A chain holds one clock domain, and no chain ends on a synchronizer. Each scan output is gated with scan_en, so it is 0 in functional mode, where the last flip-flop of a chain holds datapath state without a reset. ASAP7's scan flip-flop has only an inverted output, so a chain may invert: the shift test in doc/verification.rst accounts for each chain's parity.
 
 Floorplan
 ---------

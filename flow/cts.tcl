@@ -67,7 +67,8 @@ foreach inst [macros] {
   } else {
     set x [expr {[$macro_box xMax] + [um [expr {$macro_halo + 0.5}]]}]
   }
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] ${wrapper}_macro_clock]
+  # The buffer and its net must not share a name: netlist readers refuse that.
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] ${wrapper}_macro_clock_buffer]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block ${wrapper}_macro_clock]

@@ -79,7 +79,10 @@ layout-check: $(PNR_DIR)/place.odb
 
 # The checker must refuse a macro that is turned the wrong way.
 layout-check-test:
-	! python3 scripts/check_layout.py tests/cases/layout_macro_flipped.def --checks macros
+	@mkdir -p $(PNR_DIR)
+	@python3 scripts/check_layout.py tests/cases/layout_macro_flipped.def --checks macros > $(PNR_DIR)/layout_check_test.out; \
+	  status=$$?; cat $(PNR_DIR)/layout_check_test.out; \
+	  test $$status -ne 0 && grep -q "u_res_cb_pong R0, not MX" $(PNR_DIR)/layout_check_test.out
 
 # pictures of the placed and the routed block, drawn by OpenROAD from the DEF
 layout-image: $(PNR_DIR)/place.png
@@ -87,6 +90,12 @@ layout-final-image: $(PNR_DIR)/final.png
 $(PNR_DIR)/%.png: $(PNR_DIR)/%.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen PNR_IMAGE_DEF=$(PNR_DIR)/$*.def PNR_IMAGE=$@ \
 	  openroad -no_splash -exit flow/image.tcl > $(PNR_DIR)/$*_image.log 2>&1
+
+# small picture of the routed block for the README
+doc/images/ccp_routed.png: $(PNR_DIR)/final.odb flow/image.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PNR_IMAGE_DEF=$(PNR_DIR)/final.def PNR_IMAGE=$@ PNR_IMAGE_RESOLUTION=0.35 \
+	  openroad -no_splash -exit flow/image.tcl > $(PNR_DIR)/doc_image.log 2>&1
 
 .PHONY: $(PNR_STAGES) eco_b layout-check layout-check-test layout-image layout-final-image FORCE
 FORCE:

@@ -9,6 +9,7 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 read_def $::env(PNR_IMAGE_DEF)
 
 # cells, macros and pins without the supply grid
-save_image -resolution 0.15 \
+set resolution [expr {[info exists ::env(PNR_IMAGE_RESOLUTION)] ? $::env(PNR_IMAGE_RESOLUTION) : 0.15}]
+save_image -resolution $resolution \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $::env(PNR_IMAGE)

@@ -225,9 +225,30 @@ proc report_utilization {} {
     $cell_area $free $core_area $blocked [expr {100.0 * $cell_area / $free}]]
 }
 
+# whether NET carries scan_en, through the buffers and inverter pairs of its tree
+proc is_scan_enable {net} {
+  set inverted 0
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [expr {[$bterm getName] eq $::scan_enable_port && !$inverted}]
+    }
+    set source NULL
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[$iterm isOutputSignal] && [regexp {^(BUF|HB|CKBUF|INV|CKINV)} $master]} {
+        set source [[$inst findITerm A] getNet]
+        set inverted [expr {[regexp {^(INV|CKINV)} $master] ? 1 - $inverted : $inverted}]
+      }
+    }
+    set net $source
+  }
+  return 0
+}
+
 # Scan chains as they stand, through the buffers and inverters that repair
-# puts on the stitched nets. Each line gives the inverters ahead of a stage,
-# so the shift test can follow the polarity.
+# puts on the stitched nets and through the scan output gates. Each line gives
+# the inverters ahead of a stage, so the shift test can follow the polarity.
 proc chain_loads {net inverted} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -241,6 +262,13 @@ proc chain_loads {net inverted} {
       if {$output ne "NULL"} {
         set flip [expr {[regexp {^(INV|CKINV)} $master] ? 1 - $inverted : $inverted}]
         lappend found {*}[chain_loads $output $flip]
+      }
+    } elseif {$pin in {A B} && [regexp {^AND2} $master]} {
+      # repair may swap the gate's inputs
+      set other [[$inst findITerm [expr {$pin eq "A" ? "B" : "A"}]] getNet]
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && [is_scan_enable $other]} {
+        lappend found {*}[chain_loads $output $inverted]
       }
     }
   }

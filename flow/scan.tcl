@@ -303,7 +303,14 @@ proc remove_dead_driver {net} {
   }
 }
 
+# Every chain ends on a datapath flop without reset. Its QN reaches scan_out
+# through an AND with scan_en, so that scan_out is 0 in functional mode rather
+# than unknown after reset and toggling with the data. The port still needs a
+# buffer of its own, which buffer_ports will not add to an output that is
+# constant in functional mode.
 set enable [net_of_port $scan_enable_port]
+set gate_master [[ord::get_db] findMaster $scan_out_gate]
+set buffer_master [[ord::get_db] findMaster $scan_out_buffer]
 set index 0
 foreach chain $chains {
   lassign $chain centre clock order
@@ -319,8 +326,22 @@ foreach chain $chains {
   if {$old ne "NULL"} {
     remove_dead_driver $old
   }
-  $port connect $previous
-  puts "scan: chain $index on $clock, [llength $order] flops"
+
+  # output gate beside the last flop, then the port buffer
+  set last [lindex $order end]
+  set gate [odb::dbInst_create $block $gate_master ${scan_out_port}_gate_$index]
+  set buffer [odb::dbInst_create $block $buffer_master ${scan_out_port}_buffer_$index]
+  set gated [odb::dbNet_create $block ${scan_out_port}_gated_$index]
+  [pin $gate A] connect $previous
+  [pin $gate B] connect $enable
+  [pin $gate Y] connect $gated
+  [pin $buffer A] connect $gated
+  [pin $buffer Y] connect [net_of_port $scan_out_port\[$index\]]
+  foreach inst [list $gate $buffer] {
+    $inst setLocation {*}[$last getLocation]
+    $inst setPlacementStatus PLACED
+  }
+  puts "scan: chain $index on $clock, [llength $order] flops, out through [$gate getName] and [$buffer getName]"
   incr index
 }
 write_chains $results_dir/scan_chains.txt

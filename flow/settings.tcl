@@ -96,6 +96,10 @@ set scan_swap {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
                DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L}
 set sync_modules {ccp_sync ccp_reset_sync}
 
+# The scan output gate is timed in shift mode alone (10 ns), so RVT will do.
+set scan_out_gate AND2x2_ASAP7_75t_R
+set scan_out_buffer BUFx2_ASAP7_75t_L
+
 # placement
 set place_density 0.62
 set max_transition_repair 100

@@ -409,11 +409,36 @@ def check_chains(report, design, settings, masters):
                 found += next_stage(pins_of[inst]["Y"]) if "Y" in pins_of.get(inst, {}) else []
         return found
 
+    def passes(inst, pin):
+        """A repair buffer, or the AND of a scan output with the scan enable."""
+        if "Y" not in pins_of.get(inst, {}):
+            return False
+        if pin == "A" and master(inst).startswith(BUFFER_PREFIXES):
+            return True
+        other = {"A": "B", "B": "A"}.get(pin)
+        return other is not None and master(inst).startswith("AND2") and enable_polarity(pins_of[inst].get(other)) == 0
+
+    def enable_polarity(net_name):
+        """Inversions between the scan enable port and this net, or None if it comes from elsewhere."""
+        inverted = 0
+        for _ in range(64):
+            if net_name is None:
+                return None
+            connections = design["nets"][net_name]["connections"]
+            if any(inst == "PIN" for inst, pin in connections):
+                return inverted if ("PIN", enable) in connections else None
+            drivers = [inst for inst, pin in connections if pin == "Y" and master(inst).startswith(BUFFER_PREFIXES)]
+            if len(drivers) != 1:
+                return None
+            inverted ^= master(drivers[0]).startswith(("INV", "CKINV"))
+            net_name = pins_of[drivers[0]].get("A")
+        return None
+
     def reaches_port(net_name, port):
         if f"{port}" in [pin for inst, pin in design["nets"][net_name]["connections"] if inst == "PIN"]:
             return True
         return any(reaches_port(pins_of[inst]["Y"], port) for inst, pin in design["nets"][net_name]["connections"]
-                   if pin == "A" and master(inst).startswith(BUFFER_PREFIXES) and "Y" in pins_of.get(inst, {}))
+                   if passes(inst, pin))
 
     problems = []
     stitched = 0
