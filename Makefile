@@ -25,7 +25,7 @@ cases:
 
 # function checks of the sign-off command on the sources alone
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants
 
 # the placed netlist proved equal to the RTL
 place-equiv: place
@@ -38,11 +38,30 @@ early: place
 test: model-test bench synth equiv equiv-fault place layout-check layout-check-test place-equiv early checks-on-faults
 	@echo "test: all steps passed"
 
-# full sign-off of both revisions
-signoff: finish $(PNR_DIR)/final.v
-	scripts/xreset_sim --netlist $(SYN_DIR)/$(TOP).v
+# hand-off views of both revisions
+handoff: finish eco_b
+	$(MAKE) views VIEWS_REVISION=$(PNR_DIR)
+	$(MAKE) views VIEWS_REVISION=$(PNR_ECO_DIR) VIEWS_SDC=eco/func.sdc
+
+# the project's own checks on a revision's final layout
+own-checks-a: finish $(PNR_DIR)/final.v
+	scripts/xreset_sim --netlist $(PNR_DIR)/final.v
 	scripts/scan_shift --netlist $(PNR_DIR)/final.v --chains $(PNR_DIR)/scan_chains.txt
 	LAYOUT_DEF=$(PNR_DIR)/final.def openroad -no_splash -exit scripts/layout_figures.tcl
-	$(SIGNOFF) run $(CONFIG)
 
-.PHONY: model-test cases bench place-equiv early test signoff
+own-checks-b: eco_b $(PNR_ECO_DIR)/final.v
+	scripts/xreset_sim --netlist $(PNR_ECO_DIR)/final.v
+	scripts/scan_shift --netlist $(PNR_ECO_DIR)/final.v --chains $(PNR_ECO_DIR)/scan_chains.txt
+	LAYOUT_DEF=$(PNR_ECO_DIR)/final.def LAYOUT_STEPPING=B openroad -no_splash -exit scripts/layout_figures.tcl
+
+# every level from a clean checkout to GDS, the ECO included, then the sign-off command; a
+# failure of one part does not stop the others, and the target fails if any failed
+signoff: finish eco_b
+	status=0; \
+	$(MAKE) own-checks-a || status=1; \
+	$(MAKE) own-checks-b || status=1; \
+	$(SIGNOFF) run $(CONFIG) || status=1; \
+	$(SIGNOFF) run $(CONFIG_B) || status=1; \
+	exit $$status
+
+.PHONY: model-test cases bench place-equiv early test handoff own-checks-a own-checks-b signoff

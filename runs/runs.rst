@@ -1,0 +1,71 @@
+Runs
+====
+
+One row per run that decided something; each has a record beside this file. Setup WNS and TNS are at the slow corner, hold at the fast corner. Area is standard-cell area (macros excluded). Stage times and the tool that reports each figure are in the records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - r01 first synthesis, LANES 2 to 4
+     - a3beed1
+     - synthesis
+     - +6 (estimate, LANES 3)
+     -
+     -
+     -
+     -
+     - 12,881 (LANES 3)
+   * - r02 first placement, trial outline
+     - c86e1cc
+     - placement
+     - -31.6
+     - -263
+     -
+     -
+     -
+     - 15,251
+   * - r03 shift-mode hold at sign-off
+     - before fd680e4
+     - detailed route
+     - +29.5
+     - 0
+     - +6.0
+     - 0
+     - 0
+     -
+   * - r04 routed at RTL freeze
+     - fd680e4
+     - GDS
+     - +10.3 (router), +20.3 (sign-off)
+     - 0
+     - +5.1 (router), +4.9 (sign-off)
+     - 0
+     - 0
+     - 16,457
+   * - r05 B-stepping ECO
+     - fd680e4
+     - GDS
+     - +10.0
+     - 0
+     - +8.3 at 10 ps uncertainty
+     - 0
+     - 0
+     - 16,527
+   * - r06 first full sign-off
+     - fd680e4
+     - sign-off
+     - +20.3
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 16,270
