@@ -67,6 +67,6 @@ Scan chains invert, because the kit's scan flip-flop has only an inverted output
 Not covered
 -----------
 
-* Power-only changes, such as a clock-gate enable stuck on, cannot be seen at the ports; such mutants survive.
+* Three mutants of the sign-off command's draw survive, within its bars (29 of 30 and 18 of 20 caught). A clock-gate enable stuck on changes only power. An inverted bit of the column engine's compute countdown takes values that its one comparison treats alike, so no output changes. The row engine's residual release one row early, at 16 x 16 and 32 x 32, only lets ready return some cycles sooner when the rings are full, which the interface leaves free.
 * The bench runs at one clock ratio with a drifting phase; the rclk side is not swept over other ratios.
 * Gate-level timing simulation with delays is not run; timing rests on static analysis.
