@@ -1,0 +1,17 @@
+name,figure,value
+ccp,bench_cycles_per_block,1492
+ccp,bench_cycles_per_ctu,7474
+ccp,bench_latency_4x4,75
+ccp,cell_area_um2,15758.2
+ccp,core_area_um2,40236.8
+ccp,die_area_um2,42024.6
+ccp,excepted_endpoints,408
+ccp,exceptions,13
+ccp,hold_slack_ns,0.005917
+ccp,max_delays_ns,1
+ccp,period_ns,1
+ccp,power_mw,111.055
+ccp,setup_slack_ns,0.039643
+ccp,synth_cells,92981
+ccp,timed_endpoints,77630
+ccp,wire_length_um,678385
