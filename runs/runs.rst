@@ -69,3 +69,12 @@ One row per run that decided something; each has a record beside this file. Setu
      - 0
      - 0
      - 16,270
+   * - r07 A-stepping signed off
+     - 310c20a
+     - sign-off, PASS
+     - +39.6
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 15,758
