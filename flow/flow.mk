@@ -53,6 +53,9 @@ $(1): $(call pnr_product,$(1))
 endef
 $(foreach stage,$(PNR_STAGES),$(eval $(call pnr_stage,$(stage))))
 
+# the floorplan starts from synthesis
+$(PNR_DIR)/floorplan.stamp: $(SYN_DIR)/$(TOP).v $(SYN_DIR)/$(TOP).sdc
+
 # B-stepping ECO on the routed base, in a folder of its own
 PNR_ECO_DIR ?= build/eco_b
 export PNR_ECO_DIR := $(abspath $(PNR_ECO_DIR))
