@@ -78,3 +78,12 @@ One row per run that decided something; each has a record beside this file. Setu
      - 0
      - 0
      - 15,758
+   * - r08 B-stepping signed off
+     - e45b425
+     - sign-off, PASS
+     - +39.6
+     - 0
+     - +6.0 at 10 ps uncertainty
+     - 0
+     - 0
+     - 15,832
