@@ -217,6 +217,8 @@ The outline is a rectangle of about 3:2, long side east-west. Utilization is sta
 
 Sizes. With about 50,000 cells of about 0.15 um2 each (7,500 um2) at 52%, the placeable area is about 14,400 um2. The 14 macros of 16.72 x 42 um take 9,830 um2, and their halos and gaps about 2,800 um2, so the core is about 27,000 um2, or 201 x 134 um, and the macros take about 36% of it. The outline is fixed at RTL freeze from the measured cell area.
 
+At freeze the design has 92,995 cells at synthesis, and 14,380 um2 of cells once the scan flip-flops and taps are in. At 52% that needs 27,650 um2 of placeable area, and with the 12,590 um2 of macros and 2 um halos the core becomes 4,554 sites by 606 rows, 245.9 x 163.6 um, with the macro rows and 14 um channels as planned. The gaps behind each macro pair and at the east end of the rows grow to about 21.7 um. The macros then take 24% of the core.
+
 Macros stand in two rows of seven, flush with the north and south core edges: ping north, pong south, so that every stage's logic in the band between them sees both halves of its ring at the same distance. From west to east come the residual macros (Y, Cb, Cr), the transpose macro and the coefficient macros (Y, Cb, Cr), following the data. All signal pins of a macro are on one 42 um side on M4, so macros stand in facing pairs (R0 and MY in the north row, MX and R180 in the south row) around channels of about 14 um, which hold the registers that capture read data and drive address and write data, with room for about five hold buffers for each macro input and for the B-stepping's extra buffers. Ingest and the fit take the west end of the band, the transforms its middle, the coefficient select, lanes and decide its east end. Stream pins are on the west edge and decision pins on the east edge, on M4 and M6. Register port, scan, clock and reset pins are on the north edge, on M5, with clk near the middle.
 
 Signals route on M1 to M7. Every third M7 track is blocked over the whole block and left for the core's reference-pixel bus, so via stacks through M7 use single-track vias between reserved tracks. The power grid is M1 and M2 rails, M5 straps (which also reach the macros' M4 supply pins), M6 straps, and M8 and M9 straps. M9 carries the block's supply pins. Static IR drop stays within 3% per rail with each SRAM at 2 mW.
