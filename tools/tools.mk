@@ -39,6 +39,7 @@ $(SYN_DIR)/$(TOP).sdc: $(SYN_SDC)
 # layout
 PNR_THREADS ?= 8
 PNR_RUN := $(PNR) -no_splash -exit
+export PNR_HOOKS := $(abspath tools/layout_hooks.tcl)
 
 # simulation
 SIM_RUN := $(SIM) sim
