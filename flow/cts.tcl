@@ -13,7 +13,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 
 # scan enable tree
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design_all_ports
 
 # The tree builder would give the SRAMs a tree of their own and clock them
 # well before their registers. Their clock pins are taken off the clock for
@@ -105,13 +105,13 @@ read_modes
 use_setup_cells
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
-repair_clock_tree -max_skew $clock_max_skew
+even_clock_tree $clock_max_skew
 report_clock_skew
 report_clock_skew -hold
 
 # repair at both corners
 in_every_mode {set_max_transition $max_transition_repair [current_design]}
-repair_design -case_ports
+repair_design_all_ports
 repair_timing -setup -setup_margin $setup_margin
 use_hold_cells
 repair_timing -hold -hold_margin $hold_margin

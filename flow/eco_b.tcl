@@ -21,7 +21,7 @@ in_every_mode {
 
 # The netlist may only grow by buffers and change cell sizes, so that it stays
 # equivalent gate for gate outside the new cells.
-set_opt_config -keep_logic 1
+keep_logic
 
 # base placement
 set base [dict create]
@@ -89,10 +89,9 @@ report_tns
 global_route -start_incremental
 repair_design
 use_hold_cells
-repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
+repair_hold_in_place $hold_margin
 use_setup_cells
-repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
-  -skip_cell_moves -skip_remap
+repair_setup_in_place
 
 # Only new and resized cells are legalized: every other cell of the base is
 # locked where it stands for the legalizer.
@@ -120,7 +119,7 @@ global_route -end_incremental
 
 # incremental route
 detailed_route -output_drc $eco_dir/route_drc.rpt -verbose 1
-detailed_route -check_only -output_drc $eco_dir/route_drc.rpt
+check_routing_rules $eco_dir/route_drc.rpt
 puts "drc: [routing_violations $eco_dir/route_drc.rpt] routing violations"
 
 # record of the changes
@@ -170,7 +169,7 @@ global_connect
 check_placement -verbose
 check_power_grid -net VDD
 check_power_grid -net VSS
-detailed_route -check_only -output_drc $eco_dir/final_drc.rpt
+check_routing_rules $eco_dir/final_drc.rpt
 puts "drc: [routing_violations $eco_dir/final_drc.rpt] routing violations after fill"
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing

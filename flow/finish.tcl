@@ -12,7 +12,7 @@ global_connect
 check_placement -verbose
 check_power_grid -net VDD
 check_power_grid -net VSS
-detailed_route -check_only -output_drc $results_dir/final_drc.rpt
+check_routing_rules $results_dir/final_drc.rpt
 puts "drc: [routing_violations $results_dir/final_drc.rpt] routing violations after fill"
 
 report_utilization

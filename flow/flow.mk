@@ -6,7 +6,7 @@ PNR_SDC ?= $(SYN_DIR)/$(TOP).sdc
 PNR_SHIFT_SDC ?= constraints/shift.sdc
 PNR_RTL ?= $(RTL_FILES)
 PNR_STAGES := floorplan grid scan place cts route finish
-PNR_COMMON := flow/settings.tcl flow/lib.tcl
+PNR_COMMON := flow/settings.tcl flow/lib.tcl tools/layout_hooks.tcl
 
 export PNR_DIR := $(abspath $(PNR_DIR))
 export PNR_NETLIST := $(abspath $(PNR_NETLIST))

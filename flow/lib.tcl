@@ -8,6 +8,9 @@ if {[info exists ::env(PNR_SETTINGS)] && $::env(PNR_SETTINGS) ne ""} {
   source $::env(PNR_SETTINGS)
 }
 
+# steps that use the router's own commands
+source $::env(PNR_HOOKS)
+
 set results_dir $::env(PNR_DIR)
 file mkdir $results_dir
 set_thread_count [expr {[info exists ::env(PNR_THREADS)] ? $::env(PNR_THREADS) : 8}]

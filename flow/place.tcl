@@ -17,7 +17,7 @@ if {$gaps ne ""} {
 }
 
 # Every port that switches gets a buffer of its own, and later repairs keep it.
-set_opt_config -keep_port_buffers 1
+keep_port_buffers
 buffer_ports
 
 global_placement -timing_driven -density $place_density

@@ -48,14 +48,13 @@ detailed_route -output_drc $results_dir/route_drc.rpt -droute_end_iter 64 -verbo
 # Repair on extracted wires. Setup and hold are repaired in one step here,
 # so the buffers are those of hold, and setup repair sizes with what is left.
 use_hold_cells
-repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-  -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
+repair_extracted $setup_margin $hold_margin $platform_dir/rcx_patterns.rules
 use_setup_cells
 
 # checks
 check_antennas
 check_placement -verbose
-detailed_route -check_only -output_drc $results_dir/route_drc.rpt
+check_routing_rules $results_dir/route_drc.rpt
 puts "drc: [routing_violations $results_dir/route_drc.rpt] routing violations"
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
