@@ -87,3 +87,12 @@ One row per run that decided something; each has a record beside this file. Setu
      - 0
      - 0
      - 15,832
+   * - r09 clean-checkout rebuild, both revisions signed off
+     - 4f6e199
+     - sign-off, PASS (A and B)
+     - +39.6
+     - 0
+     - +5.9 (A), +6.0 at 10 ps (B)
+     - 0
+     - 0
+     - 15,758 (A), 15,832 (B)
