@@ -42,3 +42,8 @@ proc repair_setup_in_place {} {
 proc check_routing_rules {report} {
   detailed_route -check_only -output_drc $report
 }
+
+# Extraction rules that the router's own repairs on extracted wires read.
+proc use_extraction_rules {rules} {
+  set_extraction_rules_file $rules
+}
