@@ -47,3 +47,13 @@ proc check_routing_rules {report} {
 proc use_extraction_rules {rules} {
   set_extraction_rules_file $rules
 }
+
+# Clock tree whose skew is bounded, so the builder spends none of it on timing.
+proc build_clock_tree {buffers root_buffer max_skew} {
+  clock_tree_synthesis -buf_list $buffers -root_buf $root_buffer -max_skew $max_skew
+}
+
+# Parasitics extracted for the router's timer.
+proc extract_for_timing {rules} {
+  extract_parasitics -ext_model_file $rules -for_timing
+}
