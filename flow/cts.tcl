@@ -24,8 +24,7 @@ foreach inst [macros] {
   [$inst findITerm clk] disconnect
 }
 
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_skew $clock_max_skew
+build_clock_tree $clock_buffers $clock_root_buffer $clock_max_skew
 
 proc driver_of {net} {
   foreach iterm [$net getITerms] {

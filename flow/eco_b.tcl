@@ -78,7 +78,7 @@ foreach inst [$block getInsts] {
 
 # timing of the base under the B-stepping limits
 remove_fillers
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_for_timing $platform_dir/rcx_patterns.rules
 puts "eco: base under the B-stepping limits"
 report_worst_slack -max
 report_worst_slack -min
@@ -172,7 +172,7 @@ check_power_grid -net VSS
 check_routing_rules $eco_dir/final_drc.rpt
 puts "drc: [routing_violations $eco_dir/final_drc.rpt] routing violations after fill"
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_for_timing $platform_dir/rcx_patterns.rules
 report_utilization
 report_vt_share
 report_hold_cells

@@ -10,7 +10,7 @@ use_setup_cells
 in_every_mode {set_max_transition $max_transition_repair [current_design]}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
+use_extraction_rules $platform_dir/rcx_patterns.rules
 
 # Global route. It stops on overflow, because the detailed router cannot
 # mend a congested placement.
@@ -57,7 +57,7 @@ check_placement -verbose
 check_routing_rules $results_dir/route_drc.rpt
 puts "drc: [routing_violations $results_dir/route_drc.rpt] routing violations"
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_for_timing $platform_dir/rcx_patterns.rules
 report_utilization
 report_design_area
 report_vt_share
