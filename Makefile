@@ -41,18 +41,33 @@ test: model-test bench synth equiv equiv-fault place layout-check layout-check-t
 # hand-off views of both revisions
 handoff: finish eco_b
 	$(MAKE) views VIEWS_REVISION=$(PNR_DIR)
-	$(MAKE) views VIEWS_REVISION=$(PNR_ECO_DIR) VIEWS_SDC=eco/func.sdc
+	$(MAKE) views VIEWS_REVISION=$(PNR_ECO_DIR) VIEWS_SDC=eco/func.sdc VIEWS_SHIFT_SDC=eco/shift.sdc
 
 # the project's own checks on a revision's final layout
 own-checks-a: finish $(PNR_DIR)/final.v
 	scripts/xreset_sim --netlist $(PNR_DIR)/final.v
 	scripts/scan_shift --netlist $(PNR_DIR)/final.v --chains $(PNR_DIR)/scan_chains.txt
 	LAYOUT_DEF=$(PNR_DIR)/final.def openroad -no_splash -exit scripts/layout_figures.tcl
+	$(MAKE) views VIEWS_REVISION=$(PNR_DIR)
+	$(MAKE) clock-figures CLOCK_VIEWS=$(PNR_DIR)/views CLOCK_SDC=constraints/func.sdc
 
 own-checks-b: eco_b $(PNR_ECO_DIR)/final.v
 	scripts/xreset_sim --netlist $(PNR_ECO_DIR)/final.v
 	scripts/scan_shift --netlist $(PNR_ECO_DIR)/final.v --chains $(PNR_ECO_DIR)/scan_chains.txt
 	LAYOUT_DEF=$(PNR_ECO_DIR)/final.def LAYOUT_STEPPING=B openroad -no_splash -exit scripts/layout_figures.tcl
+	$(MAKE) views VIEWS_REVISION=$(PNR_ECO_DIR) VIEWS_SDC=eco/func.sdc VIEWS_SHIFT_SDC=eco/shift.sdc
+	$(MAKE) clock-figures CLOCK_VIEWS=$(PNR_ECO_DIR)/views CLOCK_SDC=eco/func.sdc
+
+# clock insertion delay and skew at the registers and SRAM clock pins of a revision's
+# hand-off netlist and parasitics, one corner a session
+clock-figures:
+	@for corner in slow fast; do \
+	  CLOCK_NETLIST=$(CLOCK_VIEWS)/ccp.v CLOCK_SPEF=$(CLOCK_VIEWS)/ccp_$$corner.spef CLOCK_SDC=$(CLOCK_SDC) \
+	    CLOCK_CORNER=$$corner openroad -no_splash -exit scripts/clock_figures.tcl \
+	    > $(CLOCK_VIEWS)/clock_figures_$$corner.log 2>&1; status=$$?; \
+	  echo "clock figures at the $$corner corner:"; grep '^clock_figures' $(CLOCK_VIEWS)/clock_figures_$$corner.log; \
+	  test $$status -eq 0 || exit 1; \
+	done
 
 # every level from a clean checkout to GDS, the ECO included, then the sign-off command; a
 # failure of one part does not stop the others, and the target fails if any failed
@@ -64,4 +79,4 @@ signoff: finish eco_b
 	$(SIGNOFF) run $(CONFIG_B) || status=1; \
 	exit $$status
 
-.PHONY: model-test cases bench place-equiv early test handoff own-checks-a own-checks-b signoff
+.PHONY: model-test cases bench place-equiv early test handoff own-checks-a own-checks-b clock-figures signoff

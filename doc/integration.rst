@@ -14,21 +14,23 @@ Hand-off views
    * - view
      - file
    * - routed database
-     - final.odb and final.def
+     - final.odb (the router's database) and final.def
    * - GDS
      - final.gds
    * - LEF abstract
      - ccp.lef
    * - Liberty timing model, one per corner
-     - ccp_ss.lib, ccp_ff.lib (written in one session per corner, from an SDC without the driving cells)
+     - ccp_slow.lib, ccp_fast.lib (written in one session per corner, with no outside driver on the inputs)
    * - netlist
-     - final.v
+     - ccp.v
    * - parasitics
-     - final_ss.spef, final_ff.spef
-   * - constraints
-     - constraints/func.sdc and constraints/shift.sdc with the files they source
+     - ccp_slow.spef, ccp_fast.spef
+   * - constraints, one file per mode
+     - ccp_func.sdc, ccp_shift.sdc, written flat from the mode's constraints (constraints/ for the A-stepping, eco/ for the B-stepping) with the mean clock arrival of the routed tree resolved into a reference pin
    * - pin order
      - pins.csv (port, side, layer, position)
+   * - run table
+     - runs.rst
 
 Placement
 ---------
@@ -40,7 +42,7 @@ The block uses signal layers up to M7 and leaves every third M7 track free over 
 Clocks and resets
 -----------------
 
-clk (1.0 GHz) and rclk (200 MHz) are asynchronous. The block's tree starts at each clock pin; its insertion delay is reported in the run table. Port budgets in the constraints count from the mean clock arrival at the block's registers, so the core's timing of these ports should use the same reference.
+clk (1.0 GHz) and rclk (200 MHz) are asynchronous. The block's tree starts at each clock pin. Its insertion delay at the registers, by the hand-off netlist and parasitics (run r10), is 253 to 284 ps on clk (mean 264) and 262 ps on rclk at the slow corner, and 154 to 179 ps (mean 163) and 153 ps at the fast corner; the SRAM clock pins of clk arrive 18 to 33 ps after the registers' mean at the slow corner. ``make clock-figures`` measures it again for a revision. Port budgets in the constraints count from the mean clock arrival at the block's registers, so the core's timing of these ports should use the same reference.
 
 Both resets may be asserted at any time. Hold rst_n low for at least 20 ns and rrst_n for at least 20 ns, with both clocks running. After rst_n, the senders restart the interrupted blocks from their first beats (interface specification, Integration rules).
 

@@ -59,6 +59,9 @@ Own checks
    * - scripts/layout_figures.tcl
      - SLVT share (20% before the B-stepping, cap 28%), hold-buffer share of standard-cell area (10%), the M7 reservation against routed wires
      - tests/cases/layout_figures_faults
+   * - scripts/clock_figures.tcl
+     - clock insertion delay and skew at the registers and at the SRAM clock pins, per clock, at the slow and the fast corner, from a revision's hand-off netlist and parasitics (``make clock-figures``); it fails where a register or SRAM clock pin is unreached, or where an SRAM clock pin sits at a depth of the tree that no register of its clock has (an SRAM tree of its own)
+     - tests/cases/clock_figures_macro_tree
 
 ``make checks-on-faults`` runs each script on its faulty case and expects the failure. A script that cannot run (a missing file, an unparsed line, a crash or a time-out) fails.
 
@@ -70,3 +73,4 @@ Not covered
 * Three mutants of the sign-off command's draw survive, within its bars (29 of 30 and 18 of 20 caught). A clock-gate enable stuck on changes only power. An inverted bit of the column engine's compute countdown takes values that its one comparison treats alike, so no output changes. The row engine's residual release one row early, at 16 x 16 and 32 x 32, only lets ready return some cycles sooner when the rings are full, which the interface leaves free.
 * The bench runs at one clock ratio with a drifting phase; the rclk side is not swept over other ratios.
 * Gate-level timing simulation with delays is not run; timing rests on static analysis.
+* The SRAM clock pins hang on the register tree at the registers' depth, but arrive later than the registers: at the slow corner 18 to 33 ps after the registers' mean arrival of 264 ps and up to 13 ps after the latest register, at the fast corner 10 to 22 ps after the mean (run r10). Each SRAM clock buffer takes the size of the leaf buffer of its capture registers, and the macro's clock pin loads it more: on the path traced at the slow corner (u_coef_cb_pong), 25 fF and 70 ps through the buffer, against 15 fF and 52 ps through the leaf buffer of its capture registers. No limit binds this figure and the sign-off command times every SRAM path with the tree as built, so the tree is left as signed off; clock_figures.tcl reports the offset but does not judge it.

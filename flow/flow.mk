@@ -107,14 +107,21 @@ FORCE:
 VIEWS_REVISION ?= $(PNR_DIR)
 VIEWS_DIR ?= $(VIEWS_REVISION)/views
 VIEWS_SDC ?= $(PNR_SDC)
+VIEWS_SHIFT_SDC ?= $(PNR_SHIFT_SDC)
 
-views: $(VIEWS_REVISION)/final.odb flow/views.tcl
+views: $(VIEWS_REVISION)/final.odb flow/views.tcl flow/view_sdc.tcl
 	mkdir -p $(VIEWS_DIR)
 	for corner in slow fast; do \
 	  PNR_DIR=$(abspath $(VIEWS_REVISION)) PNR_VIEWS=$(abspath $(VIEWS_DIR)) PNR_VIEW_CORNER=$$corner PNR_SDC=$(abspath $(VIEWS_SDC)) \
 	    $(PNR_RUN) -threads $(PNR_THREADS) -log $(VIEWS_DIR)/views_$$corner.log flow/views.tcl > /dev/null \
 	    || { grep -E '^(Error|\[ERROR)' $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
 	done
-	cp $(VIEWS_REVISION)/final.def $(VIEWS_REVISION)/final.gds $(VIEWS_DIR)/
+	for mode in func shift; do \
+	  if [ $$mode = func ]; then sdc=$(abspath $(VIEWS_SDC)); else sdc=$(abspath $(VIEWS_SHIFT_SDC)); fi; \
+	  PNR_DIR=$(abspath $(VIEWS_REVISION)) PNR_SDC=$$sdc PNR_VIEW_SDC=$(abspath $(VIEWS_DIR))/ccp_$$mode.sdc \
+	    $(PNR_RUN) -threads $(PNR_THREADS) -log $(VIEWS_DIR)/sdc_$$mode.log flow/view_sdc.tcl > /dev/null \
+	    || { grep -E '^(Error|\[ERROR)' $(VIEWS_DIR)/sdc_$$mode.log; exit 1; }; \
+	done
+	cp $(VIEWS_REVISION)/final.odb $(VIEWS_REVISION)/final.def $(VIEWS_REVISION)/final.gds runs/runs.rst $(VIEWS_DIR)/
 
 .PHONY: views

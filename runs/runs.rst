@@ -96,3 +96,12 @@ One row per run that decided something; each has a record beside this file. Setu
      - 0
      - 0
      - 15,758 (A), 15,832 (B)
+   * - r10 clock insertion and skew at registers and SRAM pins
+     - 4f6e199 layout
+     - hand-off views
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

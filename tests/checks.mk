@@ -22,6 +22,15 @@ checks-on-faults:
 	  > $(CASES_OUT)/layout.out; \
 	  status=$$?; grep "^layout_figures" $(CASES_OUT)/layout.out; \
 	  test $$status -ne 0 && grep -q "FAIL, slvt, hold, reservation, wires$$" $(CASES_OUT)/layout.out
+	@python3 $(CASES)/clock_figures_macro_tree/make_case.py --fixed $(CASES_OUT)/clock_fixed
+	@CLOCK_NETLIST=$(CASES_OUT)/clock_fixed/ccp.v CLOCK_SPEF=none CLOCK_SDC=$(CASES_OUT)/clock_fixed/clock.sdc \
+	  CLOCK_CORNER=slow openroad -no_splash -exit scripts/clock_figures.tcl \
+	  > $(CASES_OUT)/clock_fixed.out && grep "^clock_figures" $(CASES_OUT)/clock_fixed.out
+	@CLOCK_NETLIST=$(CASES)/clock_figures_macro_tree/ccp.v CLOCK_SPEF=none \
+	  CLOCK_SDC=$(CASES)/clock_figures_macro_tree/clock.sdc CLOCK_CORNER=slow \
+	  openroad -no_splash -exit scripts/clock_figures.tcl > $(CASES_OUT)/clock.out; \
+	  status=$$?; grep "^clock_figures" $(CASES_OUT)/clock.out; \
+	  test $$status -ne 0 && grep -q "^clock_figures: FAIL, clk/sram_tree$$" $(CASES_OUT)/clock.out
 	@echo "checks-on-faults: every check failed on its faulty case"
 
 .PHONY: checks-on-faults
