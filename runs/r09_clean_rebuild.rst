@@ -21,3 +21,8 @@ Own checks on the same build::
 The layout log's own count of hold cells (every RVT buffer and delay cell of the hold set, whatever inserted it) reads 1.73% for the A-stepping and 2.18% after the ECO; it is an upper bound of the figure above, and both are under the 10% limit.
 
 CI (.ci/run) in a fresh clone of the same commit, with an empty HOME, passed in 13 minutes: ``test: all steps passed``.
+
+A second ``make signoff`` in a fresh clone of commit 14cc56f, after the layout scripts' hooks and the clock figures of run r10 went in, took 53 minutes: both DEFs equal those above byte for byte, the own checks pass with the clock figures at both corners for both revisions, and both verdicts are SIGNOFF PASS with the record check matching (28 and 29 passed; the lock check is not applicable there, since a clone has no copy of the locked limits beside it to compare with)::
+
+    SIGNOFF PASS ccp: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ccp_b: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
