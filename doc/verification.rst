@@ -62,6 +62,9 @@ Own checks
    * - scripts/clock_figures.tcl
      - clock insertion delay and skew at the registers and at the SRAM clock pins, per clock, at the slow and the fast corner, from a revision's hand-off netlist and parasitics (``make clock-figures``); it fails where a register or SRAM clock pin is unreached, or where an SRAM clock pin sits at a depth of the tree that no register of its clock has (an SRAM tree of its own)
      - tests/cases/clock_figures_macro_tree
+   * - scripts/check_special_nets.py
+     - every wire and via of every special net in the B-stepping's final DEF against the A-stepping's, net by net in database units, with the connection lists and the definitions of the vias they use. It holds the whole grid with the M1 rails and the M5 and M6 straps, while the sign-off command's [frozen] table compares only M8 and M9
+     - tests/cases/special_nets_moved_strap, a cut of the A-stepping grid with one VDD strap on M6 moved by one track pitch
 
 ``make checks-on-faults`` runs each script on its faulty case and expects the failure. A script that cannot run (a missing file, an unparsed line, a crash or a time-out) fails.
 

@@ -31,6 +31,14 @@ checks-on-faults:
 	  openroad -no_splash -exit scripts/clock_figures.tcl > $(CASES_OUT)/clock.out; \
 	  status=$$?; grep "^clock_figures" $(CASES_OUT)/clock.out; \
 	  test $$status -ne 0 && grep -q "^clock_figures: FAIL, clk/sram_tree$$" $(CASES_OUT)/clock.out
+	@python3 $(CASES)/special_nets_moved_strap/make_case.py --fixed $(CASES_OUT)/special_nets_fixed
+	@scripts/check_special_nets.py --start $(CASES_OUT)/special_nets_fixed/start.def \
+	  --final $(CASES_OUT)/special_nets_fixed/final.def > $(CASES_OUT)/special_nets_fixed.out \
+	  && tail -1 $(CASES_OUT)/special_nets_fixed.out
+	@scripts/check_special_nets.py --start $(CASES)/special_nets_moved_strap/start.def \
+	  --final $(CASES)/special_nets_moved_strap/final.def > $(CASES_OUT)/special_nets.out; \
+	  status=$$?; cat $(CASES_OUT)/special_nets.out; \
+	  test $$status -ne 0 && grep -q "^special_nets: FAIL, VDD$$" $(CASES_OUT)/special_nets.out
 	@echo "checks-on-faults: every check failed on its faulty case"
 
 .PHONY: checks-on-faults
