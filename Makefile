@@ -11,6 +11,8 @@ include tools/checks.mk
 include tests/checks.mk
 
 SIGNOFF ?= signoff
+# --release at a release: every check, with nothing open
+SIGNOFF_FLAGS ?=
 CONFIG := signoff/ccp.toml
 CONFIG_B := signoff/ccp_b.toml
 
@@ -52,6 +54,7 @@ own-checks-a: finish $(PNR_DIR)/final.v
 	$(MAKE) clock-figures CLOCK_VIEWS=$(PNR_DIR)/views CLOCK_SDC=constraints/func.sdc
 
 own-checks-b: eco_b $(PNR_ECO_DIR)/final.v
+	scripts/check_special_nets.py --start $(PNR_DIR)/final.def --final $(PNR_ECO_DIR)/final.def
 	scripts/xreset_sim --netlist $(PNR_ECO_DIR)/final.v
 	scripts/scan_shift --netlist $(PNR_ECO_DIR)/final.v --chains $(PNR_ECO_DIR)/scan_chains.txt
 	LAYOUT_DEF=$(PNR_ECO_DIR)/final.def LAYOUT_STEPPING=B openroad -no_splash -exit scripts/layout_figures.tcl
@@ -75,8 +78,8 @@ signoff: finish eco_b
 	status=0; \
 	$(MAKE) own-checks-a || status=1; \
 	$(MAKE) own-checks-b || status=1; \
-	$(SIGNOFF) run $(CONFIG) || status=1; \
-	$(SIGNOFF) run $(CONFIG_B) || status=1; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run $(CONFIG_B) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 .PHONY: model-test cases bench place-equiv early test handoff own-checks-a own-checks-b clock-figures signoff

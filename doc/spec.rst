@@ -228,6 +228,6 @@ Timing plan
 
 The Rice loop is the one-cycle feedback. Its inputs are registered levels already compared with the five thresholds 3 << k (k = 0 to 4) one stage earlier, so the loop carries only the Rice parameter through two 5:1 selects per cycle. SRAM read data, buffer select, the weight combine and the quantizer multiply each get their own stage. Lanes register the broadcast coefficients at their inputs. Every product wider than 8 x 8 takes two stages. SRAM read data is captured in a register next to the macro before any logic.
 
-Synthesis maps to LVT. Timing repair may use SLVT, and the SLVT share is measured after every stage and kept under 20% before the B-stepping, under the cap of 28%. The SRAM clock pins are balanced with the register tree: each hangs on a buffer of its own beside the leaf buffer of its capture registers, on the same parent net and so at the registers' depth, never on a tree of its own; scripts/clock_figures.tcl checks the depth and reports the arrivals. Hold repair uses RVT buffers and the kit's delay cells, and hold buffers stay under 10% of standard-cell area. The A-stepping repairs data-net slew to 100 ps wherever it can, and placement keeps local density low enough for buffers to go in next to hold endpoints, the macro channels above all.
+Synthesis maps to LVT. Timing repair may use SLVT, and the SLVT share is measured after every stage and kept under 20% before the B-stepping, under the cap of 28%. The SRAM clock pins hang on the register tree, at the registers' depth, but are not balanced with the registers. Each hangs on a buffer of its own beside the leaf buffer of its capture registers, on the same parent net, never on a tree of its own, and scripts/clock_figures.tcl checks that depth. Because of the wire and load behind that extra buffer, the SRAM clock pins arrive 18 to 33 ps after the registers' mean at the slow corner (10 to 22 ps at the fast corner, run r10). No limit holds these arrivals. What matters is the timing of every path into and out of the macros, and the sign-off command times those paths with the propagated clock at each SRAM pin, extracted parasitics and OCV, so the later arrival is already in their setup and hold slack. Writes into the macros gain the offset for setup and lose it for hold, and reads out of them the reverse. Hold repair uses RVT buffers and the kit's delay cells, and hold buffers stay under 10% of standard-cell area. The A-stepping repairs data-net slew to 100 ps wherever it can, and placement keeps local density low enough for buffers to go in next to hold endpoints, the macro channels above all.
 
 The macro has only a typical timing view, so every figure that rests on it is an estimate and carries a 10% derate.

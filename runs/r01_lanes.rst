@@ -35,6 +35,8 @@ Commit a3beed1, synthesis at the slow corner with LVT cells (``make synth LANES=
      - 75
      - 8,082
 
+The cell counts are synthesis's own, which include the 14 SRAM macros. The sign-off command counts the standard cells alone (92,981 for LANES = 3, its synth_cells) and, without buffers and ties, 92,411 (its logic_cells).
+
 The rule is the nearest cell count to 50,000 among the values whose 4x4 latency is 80 cycles or less. LANES = 2 misses the latency by three cycles (its fourth candidate round), so it is out, and LANES = 3 is the nearer of the other two. It also meets all three budgets, which LANES = 4 does not: with four lanes a 32x32 block of eight candidates needs only two rounds, the transforms bind, and the two output reservations add stalls at block boundaries.
 
 Every unit came out larger than the plan's estimate. The two transform engines are about 33,000 cells (plan 17,000): each has two 16-tap dot products of 17 x 8 bit products at about 6,000 cells each, and the column engine's double buffer of two columns of 32 samples. A lane is about 8,100 cells (plan 6,000), the select 7,300 (2,000) with its double-buffered sub-block store, and the sequencer 5,500 (1,500) with the 16-entry slot table. No logic was added or removed to move the count.
