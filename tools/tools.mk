@@ -25,7 +25,13 @@ SYN_SDC ?= constraints/func.sdc
 
 synth: $(SYN_DIR)/$(TOP).v $(SYN_DIR)/$(TOP).sdc
 
-$(SYN_DIR)/$(TOP).v: $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl
+# Synthesis reruns only when the content of its inputs changes.
+$(SYN_DIR)/synth.stamp: FORCE
+	@mkdir -p $(SYN_DIR)
+	@{ echo "LANES=$(LANES)"; sha256sum $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SYN_DIR)/$(TOP).v: $(SYN_DIR)/synth.stamp
 	mkdir -p $(SYN_DIR)
 	SYN_TOP=$(TOP) SYN_OUT=$(SYN_DIR) SYN_SDC=$(SYN_SDC) SYN_PARAMS="LANES=$(LANES)" SYN_FILES="$(RTL_FILES)" \
 	  $(SYNTH) tools/synth.tcl > $(SYN_DIR)/synth.log 2>&1 || (tail -20 $(SYN_DIR)/synth.log; exit 1)
