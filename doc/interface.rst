@@ -195,7 +195,7 @@ Register map
      - CONTROL
      - RW
      - 0
-     - [0] NEIGHBOURS_OFF: score only zero and the fitted weight; other bits read 0
+     - [0] NEIGHBOURS_OFF: score only zero and the fitted weight; [1] CCP_OFF (C-stepping): score weight zero alone; other bits read 0
    * - 0x03
      - STATUS
      - RO
@@ -218,6 +218,8 @@ Register map
      - 32 bits with no effect
 
 Other addresses read 0 and ignore writes. Writes to read-only registers are ignored. CONTROL is sampled when the sequencer builds a block's candidate list, at the block's first round, so a write applies to the blocks that start scoring after it. A read of a counter returns its value in the clk cycle in which the access is carried out, which is the same cycle in which a concurrent increment would happen; the read sees the value before that increment.
+
+CCP_OFF is a C-stepping change, for pictures whose picture parameter set has cross_component_prediction_enabled_flag equal to 0. While it is 1, the candidate list of a block holds weight zero alone for Cb and for Cr, so its decision word carries weight code 0 (log2_res_scale_abs_plus1 = 0, res_scale_sign_flag = 0) and the cost J of weight zero for both components. It wins over NEIGHBOURS_OFF when both are 1. Both bits are sampled together: a block's list follows them until the block's first round is issued, and is then fixed for that block. A write that is carried out while a block's list is being built therefore applies to that block if its first round is issued in a later clk cycle, and otherwise to the next block. The master cannot see that cycle, so the block at the head of the sequencer when a write lands may take either setting, but never half of each, and every block after it takes the new one. In the A- and B-steppings CONTROL[1] ignores writes and reads 0, which is how software tells the steppings apart.
 
 Resets
 ------

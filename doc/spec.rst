@@ -52,7 +52,7 @@ Here k is the horizontal and v the vertical frequency. The engines use the even-
 Candidates
 ~~~~~~~~~~
 
-For a chroma component with fitted weight index f the candidate list is zero, the fitted weight, its lower neighbour and its upper neighbour in index order, where they exist, with repeats removed and the first occurrence kept: ``[4, f, f-1, f+1]``. A fitted weight of zero gives [0, -1/8, 1/8], a fitted 1/8 gives [0, 1/8, 1/4], a fitted -1/8 gives [0, -1/8, -1/4], a fitted 1 gives [0, 1, 1/2] and a fitted -1 gives [0, -1, -1/2]. The other four weights (plus or minus 1/4 and 1/2) give four candidates. When the register bit CONTROL.NEIGHBOURS_OFF is set, the list is only ``[4, f]`` with repeats removed. The block's list is the Cb list followed by the Cr list, so it holds two to eight candidates, and a candidate's position in it is its candidate index.
+For a chroma component with fitted weight index f the candidate list is zero, the fitted weight, its lower neighbour and its upper neighbour in index order, where they exist, with repeats removed and the first occurrence kept: ``[4, f, f-1, f+1]``. A fitted weight of zero gives [0, -1/8, 1/8], a fitted 1/8 gives [0, 1/8, 1/4], a fitted -1/8 gives [0, -1/8, -1/4], a fitted 1 gives [0, 1, 1/2] and a fitted -1 gives [0, -1, -1/2]. The other four weights (plus or minus 1/4 and 1/2) give four candidates. When the register bit CONTROL.NEIGHBOURS_OFF is set, the list is only ``[4, f]`` with repeats removed. In the C-stepping, the bit CONTROL.CCP_OFF makes the list ``[4]`` alone, whatever f and NEIGHBOURS_OFF are, so the block is scored for weight zero only and its decision gives weight code 0 and the cost of weight zero for each component. The sequencer builds this list as that of a fitted weight of zero with the neighbours off. The block's list is the Cb list followed by the Cr list, so it holds two to eight candidates, and a candidate's position in it is its candidate index.
 
 Scoring a candidate
 ~~~~~~~~~~~~~~~~~~~
