@@ -105,3 +105,12 @@ One row per run that decided something; each has a record beside this file. Setu
      - -
      - -
      - -
+   * - r11 release 1.0, both revisions from a clean checkout with the release bars
+     - 2249ece
+     - sign-off --release, PASS (A and B)
+     - +39.6
+     - 0
+     - +5.9 (A), +6.0 at 10 ps (B)
+     - 0
+     - 0
+     - 15,758 (A), 15,832 (B)
