@@ -1,7 +1,7 @@
 # CCP decision unit: build, layout, checks and sign-off
 #
 #   make test       what CI runs on every landing (about 20 minutes)
-#   make signoff    every level from a clean checkout to GDS, ECO included, then the sign-off command
+#   make signoff    every level from a clean checkout to GDS, both ECOs included, then the sign-off command
 #
 # The tools behind synthesis, layout, simulation and equivalence are named in tools/.
 
@@ -9,12 +9,14 @@ include tools/tools.mk
 include flow/flow.mk
 include tools/checks.mk
 include tests/checks.mk
+include eco/c/c.mk
 
 SIGNOFF ?= signoff
 # --release at a release: every check, with nothing open
 SIGNOFF_FLAGS ?=
 CONFIG := signoff/ccp.toml
 CONFIG_B := signoff/ccp_b.toml
+CONFIG_C := signoff/ccp_c.toml
 
 .DEFAULT_GOAL := test
 
@@ -37,13 +39,14 @@ place-equiv: place
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(PNR_DIR)/place.def
 
-test: model-test bench synth equiv equiv-fault place layout-check layout-check-test place-equiv early checks-on-faults
+test: model-test bench c-model-test c-bench synth equiv equiv-fault place layout-check layout-check-test place-equiv early checks-on-faults
 	@echo "test: all steps passed"
 
-# hand-off views of both revisions
-handoff: finish eco_b
+# hand-off views of every revision
+handoff: finish eco_b eco_c
 	$(MAKE) views VIEWS_REVISION=$(PNR_DIR)
 	$(MAKE) views VIEWS_REVISION=$(PNR_ECO_DIR) VIEWS_SDC=eco/func.sdc VIEWS_SHIFT_SDC=eco/shift.sdc
+	$(MAKE) views VIEWS_REVISION=$(ECO_C_DIR) VIEWS_SDC=eco/func.sdc VIEWS_SHIFT_SDC=eco/shift.sdc
 
 # the project's own checks on a revision's final layout
 own-checks-a: finish $(PNR_DIR)/final.v
@@ -72,14 +75,16 @@ clock-figures:
 	  test $$status -eq 0 || exit 1; \
 	done
 
-# every level from a clean checkout to GDS, the ECO included, then the sign-off command; a
+# every level from a clean checkout to GDS, both ECOs included, then the sign-off command; a
 # failure of one part does not stop the others, and the target fails if any failed
-signoff: finish eco_b
+signoff: finish eco_b eco_c
 	status=0; \
 	$(MAKE) own-checks-a || status=1; \
 	$(MAKE) own-checks-b || status=1; \
+	$(MAKE) own-checks-c || status=1; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run $(CONFIG_B) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run $(CONFIG_C) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 .PHONY: model-test cases bench place-equiv early test handoff own-checks-a own-checks-b clock-figures signoff
