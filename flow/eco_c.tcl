@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] lib.tcl]
 # The ECO's own paths meet hold with room at the edit, so repair only mends real misses: a margin
 # just under zero keeps the repair from padding narrow endpoints all over the B-stepping.
 set eco_c_hold_margin -0.01
+set eco_c_repair_transition 90
 
 set base_dir $::env(PNR_ECO_DIR)
 set eco_dir $::env(ECO_C_DIR)
@@ -75,32 +76,8 @@ foreach port {clk rclk} {
 }
 puts "eco: [dict size $clock_nets] clock nets and [dict size $clock_cells] clock cells"
 
-# gates whose outputs drive nothing
-proc dead_gates {} {
-  global clock_cells
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] ne "CORE" || [$master isSequential] || [dict exists $clock_cells $inst]} {
-      continue
-    }
-    set outputs 0
-    set loads 0
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal]} {
-        incr outputs
-        set net [$iterm getNet]
-        if {$net ne "NULL"} {
-          incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
-        }
-      }
-    }
-    if {$outputs > 0 && $loads == 0} {
-      lappend found $inst
-    }
-  }
-  return $found
-}
+# the cone of the patched netlist, and the procedures that bring it in
+source [file join [file dirname [info script]] eco_c_edit.tcl]
 
 # Every gate of the B-stepping drives something, so the gates that the edit leaves without a
 # load are exactly those of the old cones.
@@ -108,60 +85,17 @@ if {[llength [dead_gates]] > 0} {
   error "eco: [llength [dead_gates]] gates of the B-stepping drive nothing before the edit"
 }
 
-# The B-stepping's database keeps its marks: they are lifted for the edit.
+# The B-stepping's database keeps its marks: they are lifted for the edit and put back at the end.
+set base_marks {}
 foreach object [concat [$block getNets] [$block getInsts]] {
   if {[$object isDoNotTouch]} {
+    lappend base_marks $object
     $object setDoNotTouch 0
   }
 }
 
 remove_fillers
 global_route -start_incremental
-
-# nets whose pins change lose their wires, and are routed again
-set touched [dict create]
-proc touch {net} {
-  global touched
-  if {$net ne "NULL"} {
-    dict set touched [$net getName] $net
-  }
-}
-
-proc iterm_of {name pin} {
-  set inst [[ord::get_db_block] findInst $name]
-  if {$inst eq "NULL"} {
-    error "eco: no instance $name"
-  }
-  set iterm [$inst findITerm $pin]
-  if {$iterm eq "NULL"} {
-    error "eco: no pin $pin on $name"
-  }
-  return $iterm
-}
-
-# cone of the patched netlist
-set cells {}
-set registers {}
-set stream [open $::env(ECO_C_CONE)]
-while {[gets $stream line] >= 0} {
-  if {[string match "#*" $line]} {
-    continue
-  }
-  set fields [split $line \t]
-  switch [lindex $fields 0] {
-    cell {
-      lappend cells [lrange $fields 1 end]
-    }
-    register {
-      lappend registers [lrange $fields 1 end]
-    }
-    default {
-      error "eco: cannot read the cone line '$line'"
-    }
-  }
-}
-close $stream
-puts "eco: cone of [llength $cells] cells for [llength $registers] registers"
 
 # The new register goes to the centre of the registers whose next state it changes. It is the
 # scan twin of the nearest register on an ungated leaf of the clk tree, takes that register's
@@ -240,86 +174,8 @@ foreach register $registers {
     [$sibling getName] [expr {double($best) / [$block getDbUnitsPerMicron]}]]
 }
 
-# nets of the cone: new ones inside it, the start netlist's at its edge
-set new_nets [dict create]
-proc cone_net {reference} {
-  global new_nets block
-  lassign [split $reference :] kind name
-  set name [join [lrange [split $reference :] 1 end] :]
-  switch $kind {
-    new {
-      if {![dict exists $new_nets $name]} {
-        dict set new_nets $name [odb::dbNet_create $block "eco_c_net$name"]
-      }
-      return [dict get $new_nets $name]
-    }
-    pin {
-      set split [string last / $name]
-      set net [[iterm_of [string range $name 0 [expr {$split - 1}]] [string range $name [expr {$split + 1}] end]] getNet]
-      if {$net eq "NULL"} {
-        error "eco: $name drives no net in the start layout"
-      }
-      touch $net
-      return $net
-    }
-    port {
-      set bterm [$block findBTerm $name]
-      if {$bterm eq "NULL"} {
-        error "eco: no port $name"
-      }
-      touch [$bterm getNet]
-      return [$bterm getNet]
-    }
-  }
-  error "eco: cannot read the net reference $reference"
-}
-
-set new_cells {}
-foreach cell $cells {
-  lassign $cell name master_name connections
-  set master [[ord::get_db] findMaster $master_name]
-  if {$master eq "NULL"} {
-    error "eco: no master $master_name"
-  }
-  set inst [odb::dbInst_create $block $master "eco_c$name"]
-  lappend new_cells $inst
-  foreach connection [split $connections " "] {
-    set equal [string first = $connection]
-    set pin [string range $connection 0 [expr {$equal - 1}]]
-    [$inst findITerm $pin] connect [cone_net [string range $connection [expr {$equal + 1}] end]]
-  }
-}
-
-# each register's D pin moves to its new cone
-foreach register $registers {
-  lassign $register name kind source
-  set d [iterm_of $name D]
-  touch [$d getNet]
-  $d disconnect
-  $d connect [cone_net $source]
-}
-
-# Gates that drive nothing now are the old cones: they go, with their nets.
-set removed {}
-while {[llength [set dead [dead_gates]]] > 0} {
-  foreach inst $dead {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        touch $net
-      }
-    }
-    lappend removed [list [$inst getName] [[$inst getMaster] getName]]
-    odb::dbInst_destroy $inst
-  }
-}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-    dict unset touched [$net getName]
-    odb::dbNet_destroy $net
-  }
-}
-puts "eco: [llength $removed] dead gates removed"
+set new_cells [eco_add_cone]
+set removed [eco_remove_dead]
 
 # New cells start at the mean of the cells they connect to, away from the clock nets, and are
 # then legalized with every other cell locked.
@@ -396,16 +252,31 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# Registers, macros and the clock network stay as they are through repair; the cone may be
-# resized and buffered.
-dict for {net flag} $clock_nets {
-  $net setDoNotTouch 1
+# Repair works on the ECO alone: the new cells and the nets that the edit touched or made.
+# Every other net and cell of the B-stepping is marked, the clock network and the registers
+# among them, so that nothing outside the change is resized, buffered or padded.
+set eco_nets [dict create]
+dict for {name net} $touched {
+  dict set eco_nets $net 1
 }
-dict for {inst flag} $clock_cells {
-  $inst setDoNotTouch 1
+dict for {name net} $new_nets {
+  dict set eco_nets $net 1
+}
+foreach flop $new_registers {
+  foreach iterm [$flop getITerms] {
+    if {[$iterm getNet] ne "NULL" && [$iterm isOutputSignal]} {
+      dict set eco_nets [$iterm getNet] 1
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {![dict exists $eco_nets $net] || [dict exists $clock_nets $net]} {
+    $net setDoNotTouch 1
+  }
 }
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+  set master [$inst getMaster]
+  if {[dict exists $status [$inst getName]] || [$master isSequential] || [$master isBlock]} {
     $inst setDoNotTouch 1
   }
 }
@@ -428,13 +299,22 @@ report_worst_slack -min
 report_tns
 report_checks -path_delay max -through [get_pins -of_objects [get_cells eco_c*]] -format full_clock_expanded
 
+# The ECO's nets are repaired to 90 ps, since the sign-off timer reads their slew up to 3%
+# above the router's: at the limit of 100 ps, seven pins came out at 100.3 to 102.9 ps.
 global_route -start_incremental
 keep_logic
+in_every_mode {
+  set_max_transition $eco_c_repair_transition [current_design]
+}
 repair_design
 use_hold_cells
 repair_hold_in_place $eco_c_hold_margin
 use_setup_cells
 repair_setup_in_place
+
+in_every_mode {
+  set_max_transition $eco_max_transition [current_design]
+}
 
 set changed 0
 foreach inst [$block getInsts] {
@@ -501,6 +381,14 @@ puts [format "eco: %d added, %d resized, %d moved (%.2f%% of %d placed cells), %
   [expr {100.0 * [dict get $counts moved] / $placed_cells}] $placed_cells [dict get $counts removed]]
 if {[dict get $counts moved] > $eco_moved_share / 100.0 * $placed_cells} {
   error "eco: the change moves more than $eco_moved_share% of the placed cells"
+}
+
+# the B-stepping's marks back
+foreach object [concat [$block getNets] [$block getInsts]] {
+  $object setDoNotTouch 0
+}
+foreach object $base_marks {
+  $object setDoNotTouch 1
 }
 
 # fill and reports

@@ -3,9 +3,9 @@ name = "ccp_c"
 design = "eco/c/design.json"
 patience = 3
 
-# the patched RTL synthesized, and the ECO on the routed B-stepping
+# the patched netlist (the synthesized netlist with the ECO's cones), and the ECO on the routed B-stepping
 [files]
-synth = "build/c/syn/ccp.v"
+synth = "build/c/netlist/ccp.v"
 def = "build/eco_c/final.def"
 gds = "build/eco_c/final.gds"
 

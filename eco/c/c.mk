@@ -40,7 +40,21 @@ C_LIBERTY := $(foreach group,AO_LVT_SS_nldm_211120.lib.gz INVBUF_LVT_SS_nldm_220
 
 $(C_DIR)/cone.tsv: c-synth scripts/eco_cone.py
 	python3 scripts/eco_cone.py --netlist $(C_SYN_DIR)/$(TOP).v --liberty $(C_LIBERTY) --registers '$(C_CHANGED)' --new '$(C_NEW)' --out $@.new
-	mv $@.new $@
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# The C-stepping's netlist for the proofs: the A-stepping's synthesized netlist with the same
+# cones. The full synthesis of the patched RTL differs from it in every cone, and a proof of the
+# layout against that one leaves the transforms' adder trees undecided (run r12).
+C_NETLIST := $(C_DIR)/netlist/$(TOP).v
+
+$(C_NETLIST): $(C_DIR)/cone.tsv $(SYN_DIR)/$(TOP).v flow/eco_c_netlist.tcl flow/eco_c_edit.tcl $(PNR_COMMON)
+	mkdir -p $(@D)
+	ECO_C_BASE_NETLIST=$(abspath $(SYN_DIR)/$(TOP).v) ECO_C_NETLIST=$(abspath $@) \
+	  $(PNR_RUN) -threads 1 -log $(@D)/eco_c_netlist.log flow/eco_c_netlist.tcl > /dev/null \
+	  || { grep -E '^(Error|\[ERROR)' $(@D)/eco_c_netlist.log; exit 1; }
+	grep -E '^eco' $(@D)/eco_c_netlist.log
+
+c-netlist: $(C_NETLIST)
 
 # the ECO on the routed B-stepping, in a folder of its own
 ECO_C_DIR ?= build/eco_c
@@ -49,7 +63,7 @@ export ECO_C_CONE := $(abspath $(C_DIR)/cone.tsv)
 
 $(ECO_C_DIR)/eco_c.stamp: $(PNR_ECO_DIR)/final.odb $(C_DIR)/cone.tsv FORCE
 	@mkdir -p $(@D)
-	@sha256sum flow/eco_c.tcl $(PNR_COMMON) $(wildcard constraints/*.sdc) $(C_DIR)/cone.tsv $< > $@.new
+	@sha256sum flow/eco_c.tcl flow/eco_c_edit.tcl $(PNR_COMMON) $(wildcard constraints/*.sdc) $(C_DIR)/cone.tsv $< > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO_C_DIR)/final.odb: $(ECO_C_DIR)/eco_c.stamp
@@ -60,9 +74,9 @@ $(ECO_C_DIR)/final.odb: $(ECO_C_DIR)/eco_c.stamp
 	  echo "eco_c $$(( $$(date +%s) - start )) s" > $(ECO_C_DIR)/eco_c.time
 	@grep -E '^(eco|utilization|vt|hold cells|worst slack|tns|drc)' $(ECO_C_DIR)/eco_c.log || true
 
-eco_c: $(ECO_C_DIR)/final.odb
+eco_c: $(ECO_C_DIR)/final.odb $(C_NETLIST)
 
-.PHONY: c-synth eco_c
+.PHONY: c-synth c-netlist eco_c
 
 # function checks of the sign-off command on the patched sources
 c-bench: c-sources
