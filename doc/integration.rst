@@ -6,7 +6,7 @@ The unit is one hard block, ``ccp``, placed once per encoder core. This note giv
 Hand-off views
 --------------
 
-``make handoff`` builds, for each revision (A-stepping from build/pnr, B-stepping from build/eco_b):
+``make handoff`` builds, for each revision (A-stepping from build/pnr, B-stepping from build/eco_b, C-stepping from build/eco_c):
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +26,7 @@ Hand-off views
    * - parasitics
      - ccp_slow.spef, ccp_fast.spef
    * - constraints, one file per mode
-     - ccp_func.sdc, ccp_shift.sdc, written flat from the mode's constraints (constraints/ for the A-stepping, eco/ for the B-stepping) with the mean clock arrival of the routed tree resolved into a reference pin
+     - ccp_func.sdc, ccp_shift.sdc, written flat from the mode's constraints (constraints/ for the A-stepping, eco/ for the B- and C-steppings) with the mean clock arrival of the routed tree resolved into a reference pin
    * - pin order
      - pins.csv (port, side, layer, position)
    * - run table

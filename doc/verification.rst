@@ -63,12 +63,17 @@ Own checks
      - clock insertion delay and skew at the registers and at the SRAM clock pins, per clock, at the slow and the fast corner, from a revision's hand-off netlist and parasitics (``make clock-figures``); it fails where a register or SRAM clock pin is unreached, or where an SRAM clock pin sits at a depth of the tree that no register of its clock has (an SRAM tree of its own)
      - tests/cases/clock_figures_macro_tree
    * - scripts/check_special_nets.py
-     - every wire and via of every special net in the B-stepping's final DEF against the A-stepping's, net by net in database units, with the connection lists and the definitions of the vias they use. It holds the whole grid with the M1 rails and the M5 and M6 straps, while the sign-off command's [frozen] table compares only M8 and M9
+     - every wire and via of every special net in the B-stepping's final DEF against the A-stepping's (and the C-stepping's against the B-stepping's), net by net in database units, with the connection lists and the definitions of the vias they use. It holds the whole grid with the M1 rails and the M5 and M6 straps, while the sign-off command's [frozen] table compares only M8 and M9
      - tests/cases/special_nets_moved_strap, a cut of the A-stepping grid with one VDD strap on M6 moved by one track pitch
 
 ``make checks-on-faults`` runs each script on its faulty case and expects the failure. A script that cannot run (a missing file, an unparsed line, a crash or a time-out) fails.
 
 Scan chains invert, because the kit's scan flip-flop has only an inverted output. The layout flow writes each chain's order and the inverters ahead of each stage into build/pnr/scan_chains.txt, and scripts/scan_shift reads that file.
+
+C-stepping
+----------
+
+The C-stepping is checked on its own copy of the sources (``make c-sources``). Its model and generator come from eco/c/model.patch, whose unit tests (``make c-model-test``) add the CCP_OFF lists and complete words, each with a wrong expectation beside it that must fail. Its bench comes from eco/c/tb.patch and is described in tb/README.rst (C-stepping). ``signoff run signoff/ccp_c.toml`` runs every check of the sign-off command on it, with the equivalence check against the synthesized netlist of the patched RTL and a [frozen] table against the B-stepping. ``make own-checks-c`` runs the own checks above on the C-stepping's layout, with its special nets compared to the B-stepping's and the scan shift through all 16 chains of its netlist. The patched bench fails on the released RTL, first in the registers run (CONTROL written with all ones reads 1 where 3 is expected).
 
 Not covered
 -----------
@@ -76,4 +81,7 @@ Not covered
 * Three mutants of the sign-off command's draw survive, within its bars (29 of 30 and 18 of 20 caught). A clock-gate enable stuck on changes only power. An inverted bit of the column engine's compute countdown takes values that its one comparison treats alike, so no output changes. The row engine's residual release one row early, at 16 x 16 and 32 x 32, only lets ready return some cycles sooner when the rings are full, which the interface leaves free.
 * The bench runs at one clock ratio with a drifting phase; the rclk side is not swept over other ratios.
 * Gate-level timing simulation with delays is not run; timing rests on static analysis.
+* In the C-stepping's bench, random CCP_OFF writes under traffic are few (three or four a run), because each waits for a block with one known expectation to be decided. The writes that land while a block's list is built are tested by the deterministic sweep of the latency run.
+* The rule that at most one block, the one at the head of the sequencer when a write lands, may take either setting is checked only as a monotone order of the decisions, since the bench cannot see the head.
+* An rrst_n reset that interrupts a CONTROL write with CCP_OFF at 1 is not run; the reset runs interrupt SCRATCH accesses.
 * The SRAM clock pins hang on the register tree at the registers' depth, but arrive later than the registers: at the slow corner 18 to 33 ps after the registers' mean arrival of 264 ps and up to 13 ps after the latest register, at the fast corner 10 to 22 ps after the mean (run r10). Each SRAM clock buffer takes the size of the leaf buffer of its capture registers, and the macro's clock pin loads it more: on the path traced at the slow corner (u_coef_cb_pong), 25 fF and 70 ps through the buffer, against 15 fF and 52 ps through the leaf buffer of its capture registers. No limit binds this figure and the sign-off command times every SRAM path with the tree as built, so the tree is left as signed off; clock_figures.tcl reports the offset but does not judge it.

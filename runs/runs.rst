@@ -114,3 +114,21 @@ One row per run that decided something; each has a record beside this file. Setu
      - 0
      - 0
      - 15,758 (A), 15,832 (B)
+   * - r12 C-stepping ECO on the routed B-stepping
+     - 03fa872
+     - GDS
+     - +15.8 (router)
+     - 0
+     - +9.6 at 10 ps (router)
+     - 0
+     - 0
+     - 15,846
+   * - r13 C-stepping signed off
+     - 03fa872
+     - sign-off, PASS
+     - +34.5
+     - 0
+     - +4.8 at 10 ps
+     - 0
+     - 0
+     - 15,846

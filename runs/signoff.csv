@@ -32,3 +32,20 @@ ccp_b,setup_slack_ns,0.039644
 ccp_b,synth_cells,92981
 ccp_b,timed_endpoints,77630
 ccp_b,wire_length_um,678972
+ccp_c,bench_cycles_per_block,1492
+ccp_c,bench_cycles_per_ctu,7474
+ccp_c,bench_latency_4x4,75
+ccp_c,cell_area_um2,15845.7
+ccp_c,core_area_um2,40236.8
+ccp_c,die_area_um2,42024.6
+ccp_c,excepted_endpoints,412
+ccp_c,exceptions,13
+ccp_c,hold_slack_ns,0.004818
+ccp_c,max_delays_ns,1
+ccp_c,moved_cells_pct,0
+ccp_c,period_ns,1
+ccp_c,power_mw,111.092
+ccp_c,setup_slack_ns,0.034471
+ccp_c,synth_cells,93125
+ccp_c,timed_endpoints,77635
+ccp_c,wire_length_um,684483
