@@ -73,7 +73,26 @@ Scan chains invert, because the kit's scan flip-flop has only an inverted output
 C-stepping
 ----------
 
-The C-stepping is checked on its own copy of the sources (``make c-sources``). Its model and generator come from eco/c/model.patch, whose unit tests (``make c-model-test``) add the CCP_OFF lists and complete words, each with a wrong expectation beside it that must fail. Its bench comes from eco/c/tb.patch and is described in tb/README.rst (C-stepping). ``signoff run signoff/ccp_c.toml`` runs every check of the sign-off command on it, with the equivalence check against the synthesized netlist of the patched RTL and a [frozen] table against the B-stepping. ``make own-checks-c`` runs the own checks above on the C-stepping's layout, with its special nets compared to the B-stepping's and the scan shift through all 16 chains of its netlist. The patched bench fails on the released RTL, first in the registers run (CONTROL written with all ones reads 1 where 3 is expected).
+The C-stepping is checked on its own copy of the sources (``make c-sources``). Its model and generator come from eco/c/model.patch, whose unit tests (``make c-model-test``) add the CCP_OFF lists and complete words, each with a wrong expectation beside it that must fail. Its bench comes from eco/c/tb.patch and is described in tb/README.rst (C-stepping). ``signoff run signoff/ccp_c.toml`` runs every check of the sign-off command on it, with the equivalence check against the synthesized netlist of the patched RTL and a [frozen] table against the B-stepping. ``make own-checks-c`` runs the own checks above on the C-stepping's layout, with its special nets compared to the B-stepping's and the scan shift through all 16 chains of its netlist. The patched bench fails on the released RTL, first in the registers run (CONTROL written with all ones reads 1 where 3 is expected). The sign-off command's mutant draw on the patched copy put no mutant in the new logic, so four were made by hand in a scratch copy and run through the command's bench (run r13). Each failed it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant of the patched RTL
+     - runs failed
+     - first failure
+   * - CCP_OFF left out of the list's NEIGHBOURS_OFF
+     - 8 of 12
+     - a CCP_OFF decision word of the latency run
+   * - Cr's fitted weight not forced to zero
+     - 8 of 12
+     - a CCP_OFF decision word of the latency run
+   * - CONTROL[1] reading NEIGHBOURS_OFF
+     - 2 of 12
+     - CONTROL written with 0xfffffffe reads 0
+   * - CCP_OFF written from wdata[0]
+     - 8 of 12
+     - a CCP_OFF decision word of the latency run
 
 Not covered
 -----------

@@ -64,3 +64,5 @@ Worst paths. Setup +34.5 ps is the ECO's own path, from u_registers.ccp_off thro
 CCP_OFF enters the list at its very start, as a fitted weight of zero, so its path is the whole candidate count. A later change could register CCP_OFF once more beside the sequencer, which the sampling rule allows. Hold +4.8 ps is the same path as in the B-stepping, scan_in[5] into the SI pin of u_sequencer.table_w_cb[8][0], an input whose delay is set against the mean clock arrival of the port registers. That reference pin moved with the new netlist and took 1.2 ps, and the ECO did not touch the path itself. Shift-mode setup is the crossing u_register_port.addr[7] to u_registers.rdata[24] under its 1 ns max-delay exception.
 
 The own checks passed on the same layout (``make own-checks-c``): special nets identical to the B-stepping's (135,521 wires), no control output unknown after reset, the scan shift through all 16 chains (79 to 1,001 flip-flops), SLVT 2.84% of cells, hold buffers 1.60% of standard-cell area, and the clock figures at both corners (clk registers 253.7 to 283.8 ps at SS, skew 30.0 ps).
+
+No mutant of the command's draw fell in the new logic, and its three survivors are the A-stepping's. Four mutants of the new logic were then made by hand in a scratch copy of the patched RTL and run through the command's bench (``signoff run`` on a scratch configuration, ``--only design,bench``). Every one failed it: CCP_OFF left out of the list's NEIGHBOURS_OFF (8 of 12 runs), Cr's weight not forced to zero (8), CONTROL[1] reading NEIGHBOURS_OFF (2, the registers run and one reset run), and CCP_OFF written from wdata[0] (8).
