@@ -20,7 +20,7 @@ Hand-off views
    * - LEF abstract
      - ccp.lef
    * - Liberty timing model, one per corner
-     - ccp_slow.lib, ccp_fast.lib (written in one session per corner, with no outside driver on the inputs)
+     - ccp_slow.lib, ccp_fast.lib (written in one session per corner, from the mode's constraints with their set_driving_cell lines left out, so that no arc carries an outside driver; the script stops if the constraints set none, since the filter would then no longer match them)
    * - netlist
      - ccp.v
    * - parasitics

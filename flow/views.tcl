@@ -9,10 +9,26 @@ file mkdir $views_dir
 read_libraries $corner
 read_db $results_dir/final.odb
 
+# The model's arcs must not carry the outside driver that the block's own constraints assume,
+# or every arc from the clock port holds the driver's delay and the top reads hold too kindly.
+# A driving cell hides set_drive, so the mode's constraints are read with set_driving_cell
+# left out, in both the namespace that defines it and the one that imports it.
+foreach name {::sta::set_driving_cell ::set_driving_cell} {
+  if {[info commands $name] ne ""} {
+    rename $name {}
+  }
+  proc $name {args} {
+    incr ::views_driving_cells_skipped
+  }
+}
+set ::views_driving_cells_skipped 0
+
 set ::clock_tree_built 1
 read_sdc $::env(PNR_SDC)
-
-# The model's arcs must not carry the outside driver that the block's own constraints assume.
+if {$::views_driving_cells_skipped == 0} {
+  error "views: the constraints $::env(PNR_SDC) set no driving cell, so the filter above no longer matches them"
+}
+puts "views: $::views_driving_cells_skipped set_driving_cell lines of the constraints left out"
 set_drive 0 [all_inputs]
 
 # parasitics
