@@ -132,3 +132,12 @@ One row per run that decided something; each has a record beside this file. Setu
      - 0
      - 0
      - 15,846
+   * - r14 release 1.1, three revisions from a clean checkout with the release bars
+     - df3db2a
+     - sign-off --release, PASS (A, B and C)
+     - +39.6 (A, B), +34.5 (C)
+     - 0
+     - +5.9 (A), +6.0 at 10 ps (B), +4.8 at 10 ps (C)
+     - 0
+     - 0
+     - 15,758 (A), 15,832 (B), 15,846 (C)
