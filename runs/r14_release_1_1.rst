@@ -1,5 +1,5 @@
 Run 14: release 1.1, the three revisions from a clean checkout with the release bars
-===================================================================================
+====================================================================================
 
 ``make signoff PNR_THREADS=8 SIGNOFF_FLAGS=--release`` in a fresh clone of commit df3db2a, with build/ empty, an empty HOME and the locked limits beside the checkout, so that the lock check ran too. The target synthesized the released RTL and the patched copy, laid out the A-stepping to GDS, ran the B-stepping ECO and the C-stepping ECO, the own checks of all three revisions, and ``signoff run --release`` on signoff/ccp.toml, signoff/ccp_b.toml and signoff/ccp_c.toml, one after the other. Wall time 144 minutes (8,643 s), exit 0; the first 15 minutes shared the machine with a CI run of the same commit.
 
