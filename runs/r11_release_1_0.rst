@@ -1,5 +1,5 @@
 Run 11: release 1.0, both revisions from a clean checkout with the release bars
-==============================================================================
+===============================================================================
 
 ``make signoff PNR_THREADS=8 SIGNOFF_FLAGS=--release`` in a fresh clone of commit 2249ece, with build/ empty and the locked limits beside the checkout, so that the lock check ran too. The target synthesized, laid out the A-stepping to GDS, ran the B-stepping ECO, the own checks of both revisions, and ``signoff run --release`` on signoff/ccp.toml and signoff/ccp_b.toml, one after the other. Wall time 61 minutes (3,680 s), exit 0.
 
