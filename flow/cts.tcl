@@ -1,6 +1,7 @@
 # Clock tree, then setup and hold repair at the slow and fast corners
 
 source [file join [file dirname [info script]] lib.tcl]
+source [file join [file dirname [info script]] clock_slew.tcl]
 
 load_stage place 1 {slow fast}
 use_setup_cells
@@ -20,7 +21,29 @@ repair_design_all_ports
 # the build, and each then gets a buffer of its own beside the leaf buffer of
 # its capture registers, on the same parent net, so that it sits at the same
 # depth. Hung on the leaf net itself, the pin's load slowed the edge to 220 ps.
+#
+# Where an SRAM's clock comes through a clock gate of its own (the D-stepping),
+# the gate is that driver: its clock input is taken off too, and it is hung in
+# the buffer's place, with the gated net on the macro's pin.
+proc macro_clock_gate {inst} {
+  set net [[$inst findITerm clk] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+set macro_gates [dict create]
 foreach inst [macros] {
+  set gate [macro_clock_gate $inst]
+  if {$gate ne ""} {
+    dict set macro_gates [$inst getName] [list $gate [[$inst findITerm clk] getNet]]
+    [$gate findITerm CLK] disconnect
+  }
   [$inst findITerm clk] disconnect
 }
 
@@ -65,6 +88,20 @@ foreach inst [macros] {
     set x [expr {[$macro_box xMin] - [um [expr {$macro_halo + 1.0}]]}]
   } else {
     set x [expr {[$macro_box xMax] + [um [expr {$macro_halo + 0.5}]]}]
+  }
+  if {[dict exists $macro_gates [$inst getName]]} {
+    lassign [dict get $macro_gates [$inst getName]] gate net
+    $gate swapMaster [[ord::get_db] findMaster $macro_clock_gate_cell]
+    if {$x < [$macro_box xMin]} {
+      set x [expr {[$macro_box xMin] - [um [expr {$macro_halo + 0.5}]] - [[$gate getMaster] getWidth]}]
+    }
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    $net setSigType CLOCK
+    [$gate findITerm CLK] connect $parent
+    $pin connect $net
+    puts "cts: [$inst getName] clock from gate [$gate getName] ([[$gate getMaster] getName]) on [$parent getName]"
+    continue
   }
   # The buffer and its net must not share a name: netlist readers refuse that.
   set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] ${wrapper}_macro_clock_buffer]
@@ -116,6 +153,10 @@ use_hold_cells
 repair_timing -hold -hold_margin $hold_margin
 use_setup_cells
 hold_buffers_to_rvt
+if {[info exists clock_slew_target]} {
+  estimate_parasitics -placement
+  mend_clock_slews $clock_slew_target
+}
 detailed_placement
 check_placement -verbose
 

@@ -1,6 +1,7 @@
 # Routing: global route, repair on its wires, detailed route, repair on extracted wires
 
 source [file join [file dirname [info script]] lib.tcl]
+source [file join [file dirname [info script]] clock_slew.tcl]
 
 set ::clock_tree_built 1
 load_stage cts 0 {slow fast}
@@ -29,6 +30,10 @@ use_hold_cells
 repair_timing -hold -hold_margin $hold_margin
 use_setup_cells
 hold_buffers_to_rvt
+if {[info exists clock_slew_target]} {
+  estimate_parasitics -global_routing
+  mend_clock_slews $clock_slew_target
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
