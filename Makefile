@@ -1,8 +1,8 @@
 # CCP decision unit: build, layout, checks and sign-off
 #
 #   make test       what CI runs on every landing (about 20 minutes)
-#   make signoff    every level from a clean checkout to GDS, both ECOs and the 1.1 GHz speed grade
-#                   included, then the sign-off command
+#   make signoff    every level from a clean checkout to GDS, both ECOs, the 1.1 GHz speed grade
+#                   and the D-stepping included, then the sign-off command
 #
 # The tools behind synthesis, layout, simulation and equivalence are named in tools/.
 
@@ -16,6 +16,7 @@ include tools/checks.mk
 include tests/checks.mk
 include eco/c/c.mk
 include fast/fast.mk
+include eco/d/d.mk
 include scripts/ir_estimate.mk
 
 SIGNOFF ?= signoff
@@ -46,15 +47,16 @@ place-equiv: place
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(PNR_DIR)/place.def
 
-test: model-test bench c-model-test c-bench fast-bench synth equiv equiv-fault place layout-check layout-check-test place-equiv early checks-on-faults
+test: model-test bench c-model-test c-bench fast-bench d-bench d-gate-assertion synth equiv equiv-fault place layout-check layout-check-test place-equiv early checks-on-faults
 	@echo "test: all steps passed"
 
 # hand-off views of every revision and of the speed grade
-handoff: finish eco_b eco_c fast-eco
+handoff: finish eco_b eco_c fast-eco d-final
 	$(MAKE) views VIEWS_REVISION=$(PNR_DIR)
 	$(MAKE) views VIEWS_REVISION=$(PNR_ECO_DIR) VIEWS_SDC=eco/func.sdc VIEWS_SHIFT_SDC=eco/shift.sdc
 	$(MAKE) views VIEWS_REVISION=$(ECO_C_DIR) VIEWS_SDC=eco/func.sdc VIEWS_SHIFT_SDC=eco/shift.sdc
 	$(MAKE) views VIEWS_REVISION=$(FAST_ECO_DIR) VIEWS_SDC=fast/func.sdc VIEWS_SHIFT_SDC=fast/shift.sdc
+	$(MAKE) views VIEWS_REVISION=$(D_FINAL_DIR) VIEWS_SDC=eco/func.sdc VIEWS_SHIFT_SDC=eco/shift.sdc
 
 # the project's own checks on a revision's final layout
 own-checks-a: finish $(PNR_DIR)/final.v
@@ -83,7 +85,7 @@ clock-figures:
 	  test $$status -eq 0 || exit 1; \
 	done
 
-# Static drop of the C-stepping and the speed grade with each SRAM at its power-analysis
+# Static drop of the C-stepping, the speed grade and the D-stepping with each SRAM at its power-analysis
 # figure (the Liberty figure on the workload plus the specification's, as sign-off takes it),
 # at the Liberty figure alone and at the specification's alone: estimates after sign-off.
 ir-estimates:
@@ -93,23 +95,29 @@ ir-estimates:
 	for mw in tsv+2.2 tsv 2.2; do \
 	  $(MAKE) ir-estimate IR_REVISION_DEF=$(FAST_ECO_DIR)/final.def IR_SIGNOFF=build/signoff/ccp_fast IR_MACRO_MW=$$mw || exit 1; \
 	done
+	for mw in tsv+2.0 tsv 2.0; do \
+	  $(MAKE) ir-estimate IR_REVISION_DEF=$(D_FINAL_DIR)/final.def IR_SIGNOFF=build/signoff/ccp_d IR_MACRO_MW=$$mw || exit 1; \
+	done
 
-# every level from a clean checkout to GDS, both ECOs and the speed grade included, the
-# proofs of the C-stepping's and the speed grade's synthesized netlists against the patched
-# RTL, then the sign-off command; a failure of one part does not stop the others, and the
-# target fails if any failed
-signoff: finish eco_b eco_c fast-eco
+# every level from a clean checkout to GDS, both ECOs, the speed grade and the D-stepping
+# included, the proofs of the C-stepping's, the speed grade's and the D-stepping's netlists
+# against their RTL, then the sign-off command; a failure of one part does not stop the
+# others, and the target fails if any failed
+signoff: finish eco_b eco_c fast-eco d-final
 	status=0; \
 	$(MAKE) own-checks-a || status=1; \
 	$(MAKE) own-checks-b || status=1; \
 	$(MAKE) own-checks-c || status=1; \
 	$(MAKE) own-checks-fast || status=1; \
+	$(MAKE) own-checks-d || status=1; \
 	$(MAKE) c-equiv || status=1; \
 	$(MAKE) fast-equiv || status=1; \
+	$(MAKE) d-equiv || status=1; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run $(CONFIG_B) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run $(CONFIG_C) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run $(CONFIG_FAST) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run $(CONFIG_D) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) ir-estimates || status=1; \
 	exit $$status
 

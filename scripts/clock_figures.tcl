@@ -11,6 +11,9 @@
 # reached, and every SRAM clock pin sits at a depth that the registers of its
 # clock also have, so the SRAMs hang on the register tree and not on a tree of
 # their own. Any error, a missing input or an untraceable cell fails it.
+# CLOCK_SRAM_GATES=1 (the D-stepping) also requires each SRAM clock pin to be driven by a
+# clock gate of its own, and prints the setup and hold slack of each gate's enable at the
+# corner (without the analysis derates, as the arrivals); a gate that misses either fails.
 
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -175,6 +178,31 @@ if {[catch {
       if {$depth < $depth_low || $depth > $depth_high} {
         lappend off_tree $name
       }
+    }
+    if {[setting CLOCK_SRAM_GATES 0]} {
+      set ungated {}
+      set missed {}
+      foreach entry $sram_pins {
+        set pin [get_pins [lindex $entry 0]]
+        set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        set gate [get_cells -quiet -of_objects $drivers]
+        if {[llength $drivers] != 1 || ![string match ICG* [get_property $gate ref_name]]} {
+          lappend ungated [lindex $entry 0]
+          continue
+        }
+        set enable [get_pins -of_objects $gate -filter "lib_pin_name == ENA"]
+        set setup [get_property $enable slack_max]
+        set hold [get_property $enable slack_min]
+        puts [format "clock_figures: %-14s %s (%s) enable setup %+.1f ps, hold %+.1f ps" \
+          "$clock_name/sram_gate" [get_full_name $gate] [get_property $gate ref_name] $setup $hold]
+        if {$setup < 0 || $hold < 0} {
+          lappend missed [get_full_name $gate]
+        }
+      }
+      result "$clock_name/sram_gates" [expr {[llength $ungated] == 0 && [llength $missed] == 0}] \
+        [format "%d of %d SRAM clock pins without a clock gate of their own, %d gate enables missed%s" \
+          [llength $ungated] [llength $sram_pins] [llength $missed] \
+          [expr {[llength $ungated] ? ", such as [lindex $ungated 0]" : ""}]]
     }
     lassign [stats $arrivals] sram_low sram_mean sram_high
     puts [format "clock_figures: %-14s %d SRAM clock pins, insertion %.1f to %.1f ps, %+.1f to %+.1f ps from the registers' mean; skew over all %.1f ps" \

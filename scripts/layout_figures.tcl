@@ -1,7 +1,7 @@
 # SLVT share, hold-buffer area and M7 reservation of a ccp layout, from its DEF:
 #   LAYOUT_DEF=build/pnr/route.def openroad -no_splash -exit scripts/layout_figures.tcl
-# LAYOUT_ROUTED=0 leaves out the wire check before routing, LAYOUT_STEPPING=B, C or fast
-# (the 1.1 GHz speed grade) takes the SLVT cap of the B-stepping, LAYOUT_HOLD_PREFIX names the cells
+# LAYOUT_ROUTED=0 leaves out the wire check before routing, LAYOUT_STEPPING=B, C, fast
+# (the 1.1 GHz speed grade) or D takes the SLVT cap of the B-stepping, LAYOUT_HOLD_PREFIX names the cells
 # that hold repair inserts (hold1, hold2 and so on by default).
 
 proc setting {name default} {
@@ -72,10 +72,10 @@ if {[catch {
   # SLVT share: under 20% of the cells before the B-stepping, at most 28% from it on
   set share [expr {100.0 * $slvt / $cells}]
   set stepping [setting LAYOUT_STEPPING A]
-  if {$stepping ni {A B C fast}} {
-    error "LAYOUT_STEPPING is A, B, C or fast, not $stepping"
+  if {$stepping ni {A B C fast D}} {
+    error "LAYOUT_STEPPING is A, B, C, fast or D, not $stepping"
   }
-  if {$stepping in {B C fast}} {
+  if {$stepping in {B C fast D}} {
     result slvt [expr {$share <= 28.0}] [format "%d of %d cells SLVT = %.2f%% (cap 28%%)" $slvt $cells $share]
   } else {
     result slvt [expr {$share < 20.0}] [format "%d of %d cells SLVT = %.2f%% (under 20%%)" $slvt $cells $share]

@@ -31,6 +31,15 @@ checks-on-faults:
 	  openroad -no_splash -exit scripts/clock_figures.tcl > $(CASES_OUT)/clock.out; \
 	  status=$$?; grep "^clock_figures" $(CASES_OUT)/clock.out; \
 	  test $$status -ne 0 && grep -q "^clock_figures: FAIL, clk/sram_tree$$" $(CASES_OUT)/clock.out
+	@python3 $(CASES)/clock_figures_macro_tree/make_case.py --gated $(CASES_OUT)/clock_gated
+	@CLOCK_NETLIST=$(CASES_OUT)/clock_gated/ccp.v CLOCK_SPEF=none CLOCK_SDC=$(CASES_OUT)/clock_gated/clock.sdc \
+	  CLOCK_CORNER=slow CLOCK_SRAM_GATES=1 openroad -no_splash -exit scripts/clock_figures.tcl \
+	  > $(CASES_OUT)/clock_gated.out && grep "^clock_figures" $(CASES_OUT)/clock_gated.out
+	@CLOCK_NETLIST=$(CASES_OUT)/clock_fixed/ccp.v CLOCK_SPEF=none CLOCK_SDC=$(CASES_OUT)/clock_fixed/clock.sdc \
+	  CLOCK_CORNER=slow CLOCK_SRAM_GATES=1 openroad -no_splash -exit scripts/clock_figures.tcl \
+	  > $(CASES_OUT)/clock_ungated.out; \
+	  status=$$?; grep "^clock_figures" $(CASES_OUT)/clock_ungated.out; \
+	  test $$status -ne 0 && grep -q "^clock_figures: FAIL, clk/sram_gates$$" $(CASES_OUT)/clock_ungated.out
 	@python3 $(CASES)/special_nets_moved_strap/make_case.py --fixed $(CASES_OUT)/special_nets_fixed
 	@scripts/check_special_nets.py --start $(CASES_OUT)/special_nets_fixed/start.def \
 	  --final $(CASES_OUT)/special_nets_fixed/final.def > $(CASES_OUT)/special_nets_fixed.out \
