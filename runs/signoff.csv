@@ -49,6 +49,22 @@ ccp_c,setup_slack_ns,0.034471
 ccp_c,synth_cells,93125
 ccp_c,timed_endpoints,77635
 ccp_c,wire_length_um,684483
+ccp_d,bench_cycles_per_block,1492
+ccp_d,bench_cycles_per_ctu,7474
+ccp_d,bench_latency_4x4,75
+ccp_d,cell_area_um2,16995.1
+ccp_d,core_area_um2,40236.8
+ccp_d,die_area_um2,42024.6
+ccp_d,excepted_endpoints,412
+ccp_d,exceptions,13
+ccp_d,hold_slack_ns,0.009393
+ccp_d,max_delays_ns,1
+ccp_d,period_ns,1
+ccp_d,power_mw,84.2595
+ccp_d,setup_slack_ns,0.017186
+ccp_d,synth_cells,97621
+ccp_d,timed_endpoints,77677
+ccp_d,wire_length_um,680704
 ccp_fast,bench_cycles_per_block,1492
 ccp_fast,bench_cycles_per_ctu,7474
 ccp_fast,bench_latency_4x4,75
