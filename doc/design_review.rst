@@ -129,3 +129,33 @@ The plan for the 1.1 GHz speed grade and its limits were read against the requir
      - minor
      - Budgets are kept in ns (case 17), and the mode files take the period as 0.909 ns and compute in real numbers, so that half a period is 454.5 ps.
      - sdc check of the speed grade's sign-off (run r17)
+
+Power recovery: the D-stepping
+------------------------------
+
+The D-stepping's plan was read against the requirements and the rest of the plan. A read, a write, an access in the first cycle after reset, a reader-writer collision and scan shift were traced through the gated macro clock, and each gave the C-stepping's result. The power figures were worked again (2.69 mW of clock-pin power a macro, a saving of about 27 mW at the plan's duties against the 17 mW that 94 mW needs). Three cases failed, none of them serious.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix, or the reason for none
+     - covered by
+   * - 21
+     - The duties were worked on 1,492 cycles a block, below the 1,536 cycles of one transform pass that the plan gives, with no source named. At 1,600 cycles the average duty is 27.4% and the saving 27.3 mW, so the estimate errs on the safe side.
+     - minor
+     - The plan names the measured 1,492 cycles (run r14), and a longer block period only lowers the duties.
+     - the power plan counts each macro's accesses on the workload in the bench (run r19): 1,492 cycles a block, average duty 25.7% over the run
+   * - 22
+     - If the coefficient select read every component in every round, Cr-ping would take 256 reads in a round of Cb candidates while the column pass writes Cr into it. That holds the port for 512 cycles against 64 cycles of overhead, and costs 512 reads a block that no lane uses.
+     - minor
+     - The select enables a chroma macro only in rounds in which a lane scores that component. The C-stepping's select already does so, and the D-stepping keeps it. Cycle counts are held no worse than the C-stepping's.
+     - accesses per macro and round in the power plan (run r19: 2,560 reads of each chroma macro, 256 in each of the 20 rounds that score it); the D-stepping's bench gives 1,492, 75 and 7,474 cycles, as the C-stepping's
+   * - 23
+     - The transpose example "Y to 0, Cb to 1, Cr to 0, whatever the block size", read as fixed for every block, puts Y of block n+1 into transpose 0 while the column pass still reads Cr of block n from it. The row pass then waits, and the block period becomes 4 x 512 = 2,048 cycles.
+     - minor
+     - The transpose is chosen by the parity of a running component count, as the design already does, and the example covers the first block only.
+     - the workload's 1,492 cycles a block (at most 1,600) and equal access counts of the two transpose macros in the power plan (run r19: 4,608 writes and 9,216 reads each)

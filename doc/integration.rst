@@ -6,7 +6,7 @@ The unit is one hard block, ``ccp``, placed once per encoder core. This note giv
 Hand-off views
 --------------
 
-``make handoff`` builds, for each revision (A-stepping from build/pnr, B-stepping from build/eco_b, C-stepping from build/eco_c, and the 1.1 GHz speed grade from build/fast/eco):
+``make handoff`` builds, for each revision (A-stepping from build/pnr, B-stepping from build/eco_b, C-stepping from build/eco_c, the 1.1 GHz speed grade from build/fast/eco and the D-stepping from build/d/pnr):
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +26,7 @@ Hand-off views
    * - parasitics
      - ccp_slow.spef, ccp_fast.spef
    * - constraints, one file per mode
-     - ccp_func.sdc, ccp_shift.sdc, written flat from the mode's constraints (constraints/ for the A-stepping, eco/ for the B- and C-steppings, fast/ for the speed grade) with the mean clock arrival of the routed tree resolved into a reference pin
+     - ccp_func.sdc, ccp_shift.sdc, written flat from the mode's constraints (constraints/ for the A-stepping, eco/ for the B-, C- and D-steppings, fast/ for the speed grade) with the mean clock arrival of the routed tree resolved into a reference pin
    * - pin order
      - pins.csv (port, side, layer, position)
    * - run table
@@ -44,16 +44,16 @@ The block uses signal layers up to M7 and leaves every third M7 track free over 
 Clocks and resets
 -----------------
 
-clk (1.0 GHz) and rclk (200 MHz) are asynchronous. The block's tree starts at each clock pin. Its insertion delay at the registers, by the hand-off netlist and parasitics (run r10), is 253 to 284 ps on clk (mean 264) and 262 ps on rclk at the slow corner, and 154 to 179 ps (mean 163) and 153 ps at the fast corner; the SRAM clock pins of clk arrive 18 to 33 ps after the registers' mean at the slow corner. The 1.1 GHz speed grade has a tree of its own: 250 to 278 ps on clk (mean 262) and 258 ps on rclk at the slow corner, 150 to 173 ps (mean 160) and 152 ps at the fast corner, with its SRAM clock pins 4 to 30 ps after the registers' mean at the slow corner (run r18). ``make clock-figures`` measures it again for a revision. Port budgets in the constraints count from the mean clock arrival at the block's registers, so the core's timing of these ports should use the same reference.
+clk (1.0 GHz) and rclk (200 MHz) are asynchronous. The block's tree starts at each clock pin. Its insertion delay at the registers, by the hand-off netlist and parasitics (run r10), is 253 to 284 ps on clk (mean 264) and 262 ps on rclk at the slow corner, and 154 to 179 ps (mean 163) and 153 ps at the fast corner; the SRAM clock pins of clk arrive 18 to 33 ps after the registers' mean at the slow corner. The 1.1 GHz speed grade has a tree of its own: 250 to 278 ps on clk (mean 262) and 258 ps on rclk at the slow corner, 150 to 173 ps (mean 160) and 152 ps at the fast corner, with its SRAM clock pins 4 to 30 ps after the registers' mean at the slow corner (run r18). The D-stepping's tree, with a clock gate as each SRAM's leaf driver, gives 247 to 278 ps on clk (mean 262) and 257 ps on rclk at the slow corner, and 151 to 173 ps (mean 160) and 151 ps at the fast corner, with its SRAM clock pins 23 to 37 ps after the registers' mean at the slow corner (run r20). ``make clock-figures`` measures it again for a revision. Port budgets in the constraints count from the mean clock arrival at the block's registers, so the core's timing of these ports should use the same reference.
 
 Both resets may be asserted at any time. Hold rst_n low for at least 20 ns and rrst_n for at least 20 ns, with both clocks running. After rst_n, the senders restart the interrupted blocks from their first beats (interface specification, Integration rules).
 
 Power
 -----
 
-Static IR drop is held within 3% per rail inside the block. The drop analysis takes each SRAM at its power on the workload (about 2.85 mW by the macro's typical Liberty) plus 2.0 mW, or 2.2 mW for the 1.1 GHz speed grade, as does the power figure of the block (111 mW at 1.0 GHz). The core's own drop adds to this, so its grid above M9 must leave room for it.
+Static IR drop is held within 3% per rail inside the block. The D-stepping clocks each SRAM only in cycles with an access, which takes the block from 111 mW to 84.3 mW on the sustained 32x32 workload (run r20), with the same die, pins and power grid as the C-stepping. The drop analysis takes each SRAM at its power on the workload (about 2.85 mW by the macro's typical Liberty) plus 2.0 mW, or 2.2 mW for the 1.1 GHz speed grade, as does the power figure of the block (111 mW at 1.0 GHz). The core's own drop adds to this, so its grid above M9 must leave room for it.
 
 Test
 ----
 
-Sixteen scan chains run from scan_in[i] to scan_out[i], fifteen on clk and one on rclk. The chains invert; their lengths and polarities are in build/pnr/scan_chains.txt. In test, test_mode bypasses the reset synchronizers, and scan_en enables every clock gate.
+Sixteen scan chains run from scan_in[i] to scan_out[i], fifteen on clk and one on rclk. The chains invert; their lengths and polarities are in build/pnr/scan_chains.txt. In test, test_mode bypasses the reset synchronizers, and scan_en enables every clock gate, the D-stepping's SRAM clock gates included.

@@ -186,6 +186,8 @@ Minimum reset length. rst_n must stay low for at least 20 ns, and rrst_n for at 
 
 Clock gates. One gate each for every lane, the row engine, the column engine, the fit and the coefficient select. Each is the kit's ICG cell behind the wrapper ccp_clock_gate, whose test enable is scan_en. Only datapath registers sit behind a gate. The control that computes a gate's enable runs on the free clock.
 
+SRAM clock gates (D-stepping). From the D-stepping on, each ccp_sram wrapper also has a ccp_clock_gate between clk and the macro's clock pin, enabled by the macro's ce, so the macro sees a clock edge only in a cycle with a read or a write. The macro's Liberty charges 1.345 pJ on every clock edge whatever ce_in is, and nearly all of an SRAM's power is that charge, so the gate saves it in the cycles without an access. A gated edge changes nothing that the design uses: the macro does nothing on an edge with ce_in low but leave its read data undefined, and read data is used only in the cycle after a read. ce comes from registers on clk alone, and the wrapper asserts that the macro's clock is high at the falling edge after every rising edge with ce high. The read-capture register stays on the free clock. In scan shift scan_en opens the gate, so the macros see the shift clock.
+
 Modes and scan
 --------------
 
@@ -231,6 +233,8 @@ Timing plan
 The Rice loop is the one-cycle feedback. Its inputs are registered levels already compared with the five thresholds 3 << k (k = 0 to 4) one stage earlier, so the loop carries only the Rice parameter through two 5:1 selects per cycle. SRAM read data, buffer select, the weight combine and the quantizer multiply each get their own stage. Lanes register the broadcast coefficients at their inputs. Every product wider than 8 x 8 takes two stages. SRAM read data is captured in a register next to the macro before any logic.
 
 Synthesis maps to LVT. Timing repair may use SLVT, and the SLVT share is measured after every stage and kept under 20% before the B-stepping, under the cap of 28%. The SRAM clock pins hang on the register tree, at the registers' depth, but are not balanced with the registers. Each hangs on a buffer of its own beside the leaf buffer of its capture registers, on the same parent net, never on a tree of its own, and scripts/clock_figures.tcl checks that depth. Because of the wire and load behind that extra buffer, the SRAM clock pins arrive 18 to 33 ps after the registers' mean at the slow corner (10 to 22 ps at the fast corner, run r10). No limit holds these arrivals. What matters is the timing of every path into and out of the macros, and the sign-off command times those paths with the propagated clock at each SRAM pin, extracted parasitics and OCV, so the later arrival is already in their setup and hold slack. Writes into the macros gain the offset for setup and lose it for hold, and reads out of them the reverse. Hold repair uses RVT buffers and the kit's delay cells, and hold buffers stay under 10% of standard-cell area. The A-stepping repairs data-net slew to 100 ps wherever it can, and placement keeps local density low enough for buffers to go in next to hold endpoints, the macro channels above all.
+
+In the D-stepping the SRAM's clock gate takes the place of its clock buffer, beside the macro's clock pin on the parent net of the capture registers' leaf buffer. Its enable path runs from the engines' request registers through the ring arbitration to ce, as the macro's ce_in path does, and must be set up at the gate, whose clock arrives one cell earlier than the macro's. With the gates in place the SRAM clock pins arrive 23 to 37 ps after the registers' mean at the slow corner (run r20).
 
 The macro has only a typical timing view, so every figure that rests on it is an estimate and carries a 10% derate.
 

@@ -101,6 +101,11 @@ Speed grade at 1.1 GHz
 
 The speed grade is the C-stepping's patched copy, synthesized and laid out anew at a clk period of 0.909 ns. fast/design.json gives clk at 0.909 ns, so the sign-off command's bench, coverage, mutants and gate-level runs of ``signoff run signoff/ccp_fast.toml`` all run at that period; the cycle figures are those of the C-stepping's bench, and their time is a tenth shorter. CI runs the grade's design and bench checks at 0.909 ns (``make fast-bench``). ``make fast-equiv`` proves its synthesized netlist equal to the patched RTL, and ``make own-checks-fast`` runs the floorplan check, the reset and scan-shift simulations, the layout figures with the 28% SLVT cap, the hand-off views and the clock figures on its layout. The sign-off's [frozen] table holds its ports, pins, pin order, outline and M8 and M9 to the released C-stepping's.
 
+D-stepping
+----------
+
+The D-stepping is the C-stepping's patched copy with eco/d/rtl.patch, which gives each SRAM wrapper a clock gate enabled by the macro's ce. Its function is exactly the C-stepping's, so its bench is the C-stepping's patched bench, unchanged, and ``make d-bench`` runs the sign-off command's design and bench checks on it in CI (1,492, 75 and 7,474 cycles, as the C-stepping). The wrapper's assertion that the gate is open at every clk edge with ce high runs in every bench run. ``make d-gate-assertion``, also in CI, runs the workload on the D-stepping's sources and then on a copy whose gate is enabled by writes alone, which must fail on that assertion. ``make d-equiv`` proves the D-stepping's synthesized netlist equal to its RTL with the equivalence tool (EQUIVALENT). ``make own-checks-d`` runs the floorplan check, the reset and scan-shift simulations, the layout figures with the 28% SLVT cap, the hand-off views and the clock figures, which with CLOCK_SRAM_GATES=1 also require each SRAM clock pin to be driven by a gate of its own and report each gate's enable slack (checks-on-faults shows that item failing on an SRAM clocked through a plain buffer). The sign-off's [frozen] table holds its ports, pins, pin order, outline and M8 and M9 to the released C-stepping's. The power plan (run r19) counts each SRAM's accesses on the workload with tests/sram_access_count.sv, bound into the design from outside the RTL and the bench.
+
 Not covered
 -----------
 
