@@ -177,3 +177,21 @@ One row per run that decided something; each has a record beside this file. Setu
      - 0
      - 0
      - 15,758 (A), 15,832 (B), 15,846 (C), 17,096 (speed grade)
+   * - r19 D-stepping power plan: the C-stepping's power by kind and unit, SRAM accesses counted on the workload
+     - 882f29d
+     - power analysis (sign-off command, power only)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - r20 D-stepping: first layout, signed off without a closure round
+     - 74e4618
+     - sign-off, PASS
+     - +17.2
+     - 0
+     - +9.4 at 10 ps
+     - 0
+     - 0
+     - 16,995
