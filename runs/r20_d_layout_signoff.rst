@@ -79,6 +79,72 @@ From the hand-off netlist and parasitics (scripts/clock_figures.tcl, without the
      - +202.7 ps (u_coef_cb_ping) to +411.1 ps
      - +93.5 ps (u_coef_cb_ping) to +195.1 ps
 
+Each SRAM's clock pin and gate enable:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - clock pin, slow corner (against the registers' mean)
+     - gate enable setup, hold (slow)
+     - gate enable setup, hold (fast)
+   * - u_coef_cb_ping
+     - 297.5 ps (+35.7 ps)
+     - +468.7 ps, +202.7 ps
+     - +721.7 ps, +93.5 ps
+   * - u_coef_cb_pong
+     - 288.7 ps (+26.9 ps)
+     - +397.5 ps, +285.6 ps
+     - +673.6 ps, +139.8 ps
+   * - u_coef_cr_ping
+     - 287.1 ps (+25.4 ps)
+     - +326.7 ps, +296.7 ps
+     - +649.7 ps, +144.3 ps
+   * - u_coef_cr_pong
+     - 284.4 ps (+22.6 ps)
+     - +318.9 ps, +355.6 ps
+     - +635.6 ps, +174.2 ps
+   * - u_coef_y_ping
+     - 289.4 ps (+27.6 ps)
+     - +500.1 ps, +326.2 ps
+     - +731.8 ps, +156.6 ps
+   * - u_coef_y_pong
+     - 288.9 ps (+27.1 ps)
+     - +402.1 ps, +411.1 ps
+     - +675.2 ps, +195.1 ps
+   * - u_res_cb_ping
+     - 286.7 ps (+24.9 ps)
+     - +456.2 ps, +276.0 ps
+     - +704.4 ps, +140.2 ps
+   * - u_res_cb_pong
+     - 295.8 ps (+34.0 ps)
+     - +367.5 ps, +360.0 ps
+     - +658.6 ps, +185.1 ps
+   * - u_res_cr_ping
+     - 292.8 ps (+31.0 ps)
+     - +414.2 ps, +284.0 ps
+     - +686.5 ps, +136.0 ps
+   * - u_res_cr_pong
+     - 298.0 ps (+36.2 ps)
+     - +422.1 ps, +284.6 ps
+     - +690.7 ps, +140.4 ps
+   * - u_res_y_ping
+     - 286.5 ps (+24.7 ps)
+     - +452.7 ps, +278.2 ps
+     - +701.8 ps, +137.4 ps
+   * - u_res_y_pong
+     - 292.5 ps (+30.7 ps)
+     - +369.2 ps, +356.0 ps
+     - +662.5 ps, +173.7 ps
+   * - u_tr_0
+     - 284.9 ps (+23.1 ps)
+     - +568.9 ps, +315.7 ps
+     - +770.9 ps, +151.8 ps
+   * - u_tr_1
+     - 298.6 ps (+36.8 ps)
+     - +528.6 ps, +299.6 ps
+     - +751.1 ps, +145.8 ps
+
 The enables are registered ce terms a few gates deep, so they are far from binding. The SRAM clock pins arrive a few ps later than in the C-stepping (18 to 33 ps at the slow corner, run r10), because the gate is slower than the clock buffer it replaces; sign-off times every SRAM path with the tree as built.
 
 Sign-off
