@@ -225,7 +225,7 @@ Macros stand in two rows of seven, flush with the north and south core edges: pi
 
 Signals route on M1 to M7. Every third M7 track is blocked over the whole block and left for the core's reference-pixel bus, so via stacks through M7 use single-track vias between reserved tracks. The power grid is M1 and M2 rails, M5 straps (which also reach the macros' M4 supply pins), M6 straps, and M8 and M9 straps. M9 carries the block's supply pins. Static IR drop stays within 3% per rail.
 
-The power analysis and the drop analysis take the same figure for each SRAM. It is the macro's power on the workload by its typical-only Liberty, about 2.85 mW at 1.0 GHz, plus the figure that the specification gives for the drop analysis, 2.0 mW (2.2 mW at 1.1 GHz), which the sign-off command adds to each instance. That is about 4.85 mW an SRAM and 67.8 mW for the 14 of the 111 mW of the 1.0 GHz part (run r14), so the SRAMs are counted twice over rather than at either figure alone. The drop of 0.82% is taken with them so. As an estimate, scripts/ir_estimate.tcl gives the static drop of the C-stepping's layout with each SRAM at that figure (0.77% on VDD and 0.82% on VSS, as the sign-off), at the Liberty figure alone (0.68% and 0.77%) and at the specification's 2.0 mW alone (0.65% and 0.74%). For the speed grade, whose SRAMs read about 3.11 mW each on its workload at 1.1 GHz, the same three figures give 0.94% and 0.98%, 0.89% and 0.94%, and 0.87% and 0.92% (VDD and VSS) (run r17).
+The power analysis and the drop analysis take the same figure for each SRAM. It is the macro's power on the workload by its typical-only Liberty, about 2.85 mW at 1.0 GHz, plus the figure that the specification gives for the drop analysis, 2.0 mW (2.2 mW at 1.1 GHz), which the sign-off command adds to each instance. That is about 4.85 mW an SRAM and 67.8 mW for the 14 of the 111 mW of the 1.0 GHz part (run r14), so the SRAMs are counted twice over rather than at either figure alone. The drop of 0.82% is taken with them so. As an estimate, scripts/ir_estimate.tcl gives the static drop of the C-stepping's layout with each SRAM at that figure (0.77% on VDD and 0.82% on VSS, as the sign-off), at the Liberty figure alone (0.68% and 0.77%) and at the specification's 2.0 mW alone (0.65% and 0.74%). For the speed grade, whose SRAMs read about 3.11 mW each on its workload at 1.1 GHz, the same three figures give 0.94% and 0.98%, 0.89% and 0.94%, and 0.87% and 0.92% (VDD and VSS) (run r17). The D-stepping's SRAMs read 0.84 mW each on average on the same workload, because each is clocked only in cycles with an access, and the same three figures give 0.70% and 0.71%, 0.64% and 0.65%, and 0.65% and 0.69% (run r20).
 
 Timing plan
 -----------
@@ -239,3 +239,5 @@ In the D-stepping the SRAM's clock gate takes the place of its clock buffer, bes
 The macro has only a typical timing view, so every figure that rests on it is an estimate and carries a 10% derate.
 
 The 1.1 GHz speed grade runs the same RTL as the C-stepping at a clk period of 0.909 ns, on the same die, pins, macro placement and power grid. Synthesis runs at the new period, and the layout is made anew with the same scripts. The stream budgets stay at 400, 450 and 500 ps, because the core's launching registers and wires do not get faster with our clock, so the block keeps 479, 429 and 379 ps inside for a port register and its buffer. Crossings and asynchronous inputs are bounded to one clk period (0.909 ns), rclk and scan shift keep their periods, and each SRAM is taken at 2.2 mW beside its workload power for the drop analysis. The cycle figures do not change, so the time per block drops by a tenth.
+
+The D-stepping has the C-stepping's function and limits at 1.0 GHz, with one goal more: power on the sustained 32x32 workload of at most 94 mW, counted as the C-stepping's 111 mW is counted. It is the C-stepping's RTL with the SRAM clock gates, synthesized and laid out anew with the same scripts on the same die, pins, pin order, macro placement and power grid. The tree and routing stages hold clock nets to 80 ps by our estimate, because our extraction read a long clock net 14% below sign-off on the speed grade (run r17). Its cycle figures are the C-stepping's.

@@ -14,7 +14,7 @@ Synthesis gave 97,621 standard cells by the sign-off count, against the C-steppi
     cts: u_tr_1.u_macro clock from gate u_tr_1.u_clock_gate.u_icg (ICGx4_ASAP7_75t_L) on clknet_4_7__f_clk
     clock_slew: 0 drivers resized for a target of 80.0 ps, 0 nets left over it
 
-The clock-net target of 80 ps (eco/d/settings.tcl) allows for the difference that run r17 measured on the speed grade's failing net: our extraction read 90.6 ps where sign-off read 103.2 ps, 12.6 ps or 14% more. 80 ps by our estimate is about 91 ps by sign-off's reading. No clock net read over it after the tree or after global routing, and sign-off read the worst clock-net transition at 84.1 ps, at the gate of u_coef_cr_ping (below), so the fallback stage flow/eco_clock.tcl was not used.
+The clock-net target of 80 ps (eco/d/settings.tcl) allows for the difference that run r17 measured on the speed grade's failing net: our extraction read 90.6 ps where sign-off read 103.2 ps, 12.6 ps or 14% more. 80 ps by our estimate is about 91 ps by sign-off's reading. No clock net read over it after the tree or after global routing, and sign-off read the worst clock-net transition at 84.1 ps, at the gate of u_coef_cr_ping (below), so the fallback stage flow/eco_clock.tcl was not used. A scratch reading of the routed database with our extraction (the extraction of the routing stage, both corners loaded) gives 84.2 ps on that gate's output, the same as sign-off's 84.1 ps. On these short gate-to-pin nets the gate's own drive sets the transition, and the 14% of run r17 belongs to that net's 117 um of wire. The tree and global-route estimates read the gated nets under 80 ps, so no gate was resized, and the gates end 16 ps inside the limit.
 
 .. list-table::
    :header-rows: 1
@@ -169,7 +169,7 @@ Sign-off
 - Worst hold path (FF, 10 ps uncertainty): +9.4 ps, u_ingest.half_cr[20] to the scan input of u_ingest.alloc_qp_cr[5].
 - Shift mode: setup +465 ps, hold +9.4 ps.
 - Worst data-net or clock-net transition, SS: 84.1 ps at u_coef_cr_ping.u_clock_gate.u_icg/GCLK (limit 100 ps).
-- Static IR drop: 0.70% on VDD and 0.71% on VSS, with each SRAM at its power-analysis figure plus 2.0 mW.
+- Static IR drop: 0.70% on VDD and 0.71% on VSS, with each SRAM at its power-analysis figure plus 2.0 mW. ``make ir-estimate`` on the same layout (ESTIMATE) gives 0.70% and 0.71% at that figure, 0.64% and 0.65% at the Liberty figure alone (0.84 mW an SRAM on average), and 0.65% and 0.69% at 2.0 mW alone.
 - Frozen: ports, pins, pin order, outline, M8 and M9 all unchanged against the C-stepping's layout.
 - rtl: 1,547 of 46,416 compare points (the lanes' lambda products) rest on random simulation, which ``make d-equiv`` covers by proof.
 - Mutants: 30 of 30 and 18 of 20 caught; the two control survivors are those of the C-stepping (row engine's read release, column engine's compute countdown). One mutant of the draw sits in an SRAM gate: the enable of u_res_cr_pong's gate stuck at 0, which the latency run caught.
