@@ -109,9 +109,12 @@ The D-stepping is the C-stepping's patched copy with eco/d/rtl.patch, which give
 Not covered
 -----------
 
-* The sign-off command's rtl check, which compares the synthesized netlist with the RTL, proves every output, clock, reset and macro input, but leaves the next states of the lanes' lambda products to 64 random runs of 20,000 cycles: 1,546 of 46,399 compare points in the A- and B-steppings, 1,549 of 46,402 in the C-stepping (runs r11 and r14), and 1,550 of 46,405 in the speed grade (run r17). Those points are proved another way for each revision. For the A- and B-steppings, ``make equiv`` proves build/syn/ccp.v equal to the RTL with the equivalence tool (CI, every landing), and the command's equiv check proves each routed layout equal to that netlist. For the C-stepping, ``make c-equiv`` proves build/c/netlist/ccp.v equal to the patched RTL, and the command's equiv check proves the layout equal to it. For the speed grade, ``make fast-equiv`` proves build/fast/syn/ccp.v equal to the patched RTL, and the command's equiv check proves its layout equal to it. The last two proofs run in ``make signoff``, not in CI.
+* The sign-off command's rtl check, which compares the synthesized netlist with the RTL, proves every output, clock, reset and macro input, but leaves the next states of the lanes' lambda products to 64 random runs of 20,000 cycles: 1,546 of 46,399 compare points in the A- and B-steppings, 1,549 of 46,402 in the C-stepping (runs r11 and r14), 1,550 of 46,405 in the speed grade (run r17), and 1,547 of 46,416 in the D-stepping (run r20). Those points are proved another way for each revision. For the A- and B-steppings, ``make equiv`` proves build/syn/ccp.v equal to the RTL with the equivalence tool (CI, every landing), and the command's equiv check proves each routed layout equal to that netlist. For the C-stepping, ``make c-equiv`` proves build/c/netlist/ccp.v equal to the patched RTL, and the command's equiv check proves the layout equal to it. For the speed grade, ``make fast-equiv`` proves build/fast/syn/ccp.v equal to the patched RTL, and for the D-stepping ``make d-equiv`` proves build/d/syn/ccp.v equal to its RTL, and the command's equiv check proves each layout equal to its netlist. The last three proofs run in ``make signoff``, not in CI.
 * Three mutants of the sign-off command's draw survive, within its bars (29 of 30 and 18 of 20 caught). A clock-gate enable stuck on changes only power. An inverted bit of the column engine's compute countdown takes values that its one comparison treats alike, so no output changes. The row engine's residual release one row early, at 16 x 16 and 32 x 32, only lets ready return some cycles sooner when the rings are full, which the interface leaves free.
 * The bench runs at one clock ratio with a drifting phase; the rclk side is not swept over other ratios.
+* The D-stepping's function equals the C-stepping's at the ports by the unchanged bench and its figures alone. No proof compares the two, because their macros' clock pins differ by design. The read-capture registers also differ in cycles after no read, where the D-stepping's keep the last read data and the C-stepping's macro model gives undefined data, and nothing uses those values.
+* The SRAM gate's assertion samples ce at the falling edge of clk. That equals the value which the gate latches only because ce comes from registers on clk alone, as it does in this RTL.
+* The D-stepping's power, like every power figure here, is taken on the macro's typical-only Liberty and on activity without cell delays, so glitch power is left out.
 * Gate-level timing simulation with delays is not run; timing rests on static analysis.
 * In the C-stepping's bench, random CCP_OFF writes under traffic are few (three or four a run), because each waits for a block with one known expectation to be decided. The writes that land while a block's list is built are tested by the deterministic sweep of the latency run.
 * The rule that at most one block, the one at the head of the sequencer when a write lands, may take either setting is checked only as a monotone order of the decisions, since the bench cannot see the head.
