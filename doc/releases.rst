@@ -1,12 +1,14 @@
 Release history
 ===============
 
-The block ``ccp`` has been released three times. Every release was built from a clean checkout of its commit and signed off there with the release bars (``signoff run --release``). The current targets and results of every revision are in README.rst, Targets and results, and every figure below names the run in runs/ that made it.
+The block ``ccp`` has been released four times. Every release was built from a clean checkout of its commit and signed off there with the release bars (``signoff run --release``). The current targets and results of every revision are in README.rst, Targets and results, and every figure below names the run in runs/ that made it.
 
 The block is one level, with no hardened partition inside it, so there is no hierarchy to time flat. The sign-off command's timing of the block is its whole timing.
 
-Release 1.3 (in progress)
--------------------------
+Release 1.3
+-----------
+
+Release 1.3 is commit d21e0e0, signed off in runs r20 and r21.
 
 Release 1.3 adds the D-stepping, a power-recovery revision of the 1.0 GHz part with the C-stepping's function, die, pins and cycle counts. The C-stepping's power analysis showed that 37.7 of its 111 mW went into the SRAMs' clock pins, which the macro's Liberty charges on every edge, while each SRAM is accessed in only 15 to 68% of the cycles of the workload (run r19). One more patch on the C-stepping's sources (eco/d/rtl.patch) gives each SRAM wrapper a clock gate enabled by the macro's ce, with an assertion that the gate is open on every edge with ce high. The D-stepping is synthesized at 1.0 GHz and laid out anew with the same scripts, with each gate as its SRAM's leaf clock driver and a clock-net transition target of 80 ps in the tree and routing stages (eco/d/, signoff/ccp_d.toml, its limits signoff/ccp_d.limits.toml). Its first layout passed sign-off in the working build:
 
@@ -46,7 +48,17 @@ The routed D-stepping (``make doc/images/ccp_d_routed.png`` draws it from the ro
 
 These power figures rest on the macro's typical-only Liberty and are estimates. After the changes to the layout scripts, the A-stepping's tree and routing and the speed grade's whole layout were run again in the working build, and the routed DEFs of the A-, B- and C-steppings and the speed grade are byte-identical to those of run r18 (SHA-1 8c70cab6, 09799936, 15954898 and 96d53289).
 
-Open at this point: the release run, ``make signoff SIGNOFF_FLAGS=--release`` as one target from a clean checkout, with its wall time and verdict lines.
+From a clean checkout of the release commit, ``make -j2 signoff SIGNOFF_FLAGS=--release`` ran as one target in 4 h 38 min 41 s and exited 0 (run r21). It rebuilt all five layouts byte-identical to the working build (the D-stepping's DEF 9ed37a10), passed every own check and the three netlist proofs, and gave:
+
+::
+
+    SIGNOFF PASS ccp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ccp_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS ccp_c: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS ccp_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS ccp_d: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its figures equal those of the README. CI (.ci/run) passed alone in 18 min 39 s at commit b0c288f, whose build inputs are those of the release. What stays open at this release, beyond the items of the releases below: the D-stepping's equality with the C-stepping at the ports rests on the unchanged bench and not on a proof, the SRAM gate's assertion relies on ce coming from registers alone, the read-capture registers stay on the free clock (about 1.4 mW), and the release run started 2 h 13 min into a session rather than at its beginning. Nothing is pending.
 
 Release 1.2
 -----------

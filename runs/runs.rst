@@ -195,3 +195,12 @@ One row per run that decided something; each has a record beside this file. Setu
      - 0
      - 0
      - 16,995
+   * - r21 release 1.3, make signoff as one target from a clean checkout with the release bars
+     - d21e0e0
+     - sign-off --release, PASS (A, B, C, the speed grade and D)
+     - +39.6 (A, B), +34.5 (C), +13.1 (speed grade), +17.2 (D)
+     - 0
+     - +5.9 (A), +6.0, +4.8, +9.4 and +9.4 at 10 ps (B, C, speed grade, D)
+     - 0
+     - 0
+     - 15,758 (A), 15,832 (B), 15,846 (C), 17,096 (speed grade), 16,995 (D)
