@@ -17,6 +17,7 @@ include tests/checks.mk
 include eco/c/c.mk
 include fast/fast.mk
 include eco/d/d.mk
+include eco/e0/e0.mk
 include scripts/ir_estimate.mk
 
 SIGNOFF ?= signoff

@@ -18,7 +18,7 @@ export PNR_THREADS PNR_SETTINGS PNR_PIN_REFERENCE
 # What each stage reads besides its script and the database of the stage before
 PNR_INPUTS_floorplan := $(PNR_NETLIST) $(PNR_SDC) $(CONSTRAINT_FILES) $(PNR_PIN_REFERENCE)
 PNR_INPUTS_grid := $(CONSTRAINT_FILES)
-PNR_INPUTS_scan := $(PNR_RTL) $(CONSTRAINT_FILES)
+PNR_INPUTS_scan := $(PNR_RTL) $(CONSTRAINT_FILES) flow/spares.tcl
 PNR_INPUTS_place := $(CONSTRAINT_FILES)
 PNR_BEFORE_grid := floorplan
 PNR_BEFORE_scan := grid

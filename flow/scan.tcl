@@ -193,6 +193,16 @@ if {$unswapped > 0} {
 # first placement, for locations only
 global_placement -density $place_density
 
+# Spare clusters stand on fixed places from here on. Their flip-flops join the
+# chains like any other.
+if {[info exists spare_pitch]} {
+  source [file join [file dirname [info script]] spares.tcl]
+  foreach flop [add_spares] {
+    dict set domain $flop [clock_root [pin $flop CLK]]
+    lappend scan_flops $flop
+  }
+}
+
 # Chains per clock domain in proportion to its flops, at least one each.
 set members [dict create]
 foreach inst $scan_flops {

@@ -2,6 +2,7 @@
 """Hold a placed DEF and the flow's settings to the floorplan and scan targets."""
 
 import argparse
+import bisect
 import glob
 import os
 import re
@@ -10,6 +11,9 @@ import sys
 ORIENTATIONS = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 BUFFER_PREFIXES = ("BUF", "HB", "INV", "CKBUF", "CKINV")
 CHECKS = ("utilization", "halos", "pins", "macros", "layers", "reservation", "chains")
+# with a spare-cell array
+SPARE_CHECKS = ("spares",)
+SPARE_NAME = re.compile(r"spare_(\d+)_(\d+)_([a-z]+)(\d+)$")
 
 
 def read_settings(path):
@@ -483,6 +487,60 @@ def check_chains(report, design, settings, masters):
                   + (f"; {'; '.join(problems[:4])}" if problems else ""))
 
 
+def check_spares(report, design, settings, masters, units, limit):
+    """Every standard cell within the limit of its nearest spare cluster, each cluster complete."""
+    expected = {}
+    for row in ("spare_lower_row", "spare_upper_row"):
+        words = tcl_list(settings[row])
+        for kind, count, master in zip(words[0::3], words[1::3], words[2::3]):
+            for number in range(int(count)):
+                expected[f"{kind}{number}"] = master
+    clusters = {}
+    cells = []
+    for name, component in design["components"].items():
+        master = masters.get(component["master"])
+        if not master or not master["class"].startswith("CORE") or component["location"] is None:
+            continue
+        width, height = (size * units for size in master["size"])
+        centre = (component["location"][0] + width / 2, component["location"][1] + height / 2)
+        match = SPARE_NAME.fullmatch(name)
+        if match:
+            cluster = clusters.setdefault((int(match.group(1)), int(match.group(2))), {"cells": {}, "points": []})
+            cluster["cells"][match.group(3) + match.group(4)] = component["master"]
+            cluster["points"].append(centre)
+        elif not master["class"].startswith("CORE WELLTAP") and not component["master"].startswith(("FILLER", "DECAP", "TAPCELL")):
+            cells.append(centre)
+    incomplete = sorted(f"spare_{c}_{r}" for (c, r), cluster in clusters.items() if cluster["cells"] != expected)
+    centres = []
+    for cluster in clusters.values():
+        xs, ys = zip(*cluster["points"])
+        centres.append((sum(xs) / len(xs), sum(ys) / len(ys)))
+    worst = None
+    if centres and cells:
+        # clusters sorted by x, searched outward from each cell
+        centres.sort()
+        keys = [x for x, _ in centres]
+        worst = 0.0
+        for x, y in cells:
+            best = float("inf")
+            start = bisect.bisect_left(keys, x)
+            for direction, indices in ((1, range(start, len(centres))), (-1, range(start - 1, -1, -1))):
+                for index in indices:
+                    cx, cy = centres[index]
+                    if abs(cx - x) >= best:
+                        break
+                    best = min(best, ((cx - x) ** 2 + (cy - y) ** 2) ** 0.5)
+            worst = max(worst, best)
+        worst /= units
+    passed = bool(clusters) and not incomplete and worst is not None and worst <= limit
+    text = f"{len(clusters)} clusters of {len(expected)} cells"
+    if incomplete:
+        text += f", {len(incomplete)} incomplete ({', '.join(incomplete[:4])})"
+    text += f"; largest distance from a standard cell to its nearest cluster " + \
+        (f"{worst:.1f} um" if worst is not None else "not measured") + f" (at most {limit:g} um)"
+    report.result("spares", passed, text)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="placed DEF")
@@ -490,9 +548,10 @@ def main():
     parser.add_argument("--settings", default=os.path.join(os.path.dirname(__file__), "..", "flow", "settings.tcl"))
     parser.add_argument("--override", help="trial settings read after the flow's own (PNR_SETTINGS)")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
-    parser.add_argument("--checks", default=",".join(CHECKS), help="comma-separated subset of " + ",".join(CHECKS))
+    parser.add_argument("--checks", default=",".join(CHECKS), help="comma-separated subset of " + ",".join(CHECKS + SPARE_CHECKS))
     parser.add_argument("--target", type=float, default=52.0)
     parser.add_argument("--band", type=float, default=4.0)
+    parser.add_argument("--spare-distance", type=float, default=15.0, help="largest distance to a spare cluster, um")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -502,6 +561,8 @@ def main():
     design = read_def(args.def_file)
     units = design.get("units", 1000)
     checks = args.checks.split(",")
+    if args.checks == ",".join(CHECKS) and "spare_pitch" in settings:
+        checks += list(SPARE_CHECKS)
     report = Report()
     if "utilization" in checks:
         before = read_def(args.utilization_def) if args.utilization_def else design
@@ -518,6 +579,8 @@ def main():
         check_reservation(report, design, settings, units)
     if "chains" in checks:
         check_chains(report, design, settings, masters)
+    if "spares" in checks:
+        check_spares(report, design, settings, masters, units, args.spare_distance)
     print(f"{report.failures} of {len(checks)} checks failed" if report.failures else f"all {len(checks)} checks passed")
     return 1 if report.failures else 0
 

@@ -1,8 +1,8 @@
 # SLVT share, hold-buffer area and M7 reservation of a ccp layout, from its DEF:
 #   LAYOUT_DEF=build/pnr/route.def openroad -no_splash -exit scripts/layout_figures.tcl
 # LAYOUT_ROUTED=0 leaves out the wire check before routing, LAYOUT_STEPPING=B, C, fast
-# (the 1.1 GHz speed grade) or D takes the SLVT cap of the B-stepping, LAYOUT_HOLD_PREFIX names the cells
-# that hold repair inserts (hold1, hold2 and so on by default).
+# (the 1.1 GHz speed grade), D, E0 or E1 takes the SLVT cap of the B-stepping, LAYOUT_HOLD_PREFIX names the cells
+# that hold repair inserts (hold1, hold2 and so on by default). Spare hold cells are counted apart.
 
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -47,6 +47,9 @@ if {[catch {
   set hold_cells 0
   set hold_area 0.0
   set hold_prefix [setting LAYOUT_HOLD_PREFIX hold]
+  set spare_hold_cells 0
+  set spare_hold_used 0
+  set spare_hold_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
@@ -64,6 +67,14 @@ if {[catch {
       incr hold_cells
       set hold_area [expr {$hold_area + $area}]
     }
+    if {[string match spare_*_hb* [$inst getName]]} {
+      incr spare_hold_cells
+      set spare_hold_area [expr {$spare_hold_area + $area}]
+      set output [$inst findITerm Y]
+      if {[$output getNet] ne "NULL"} {
+        incr spare_hold_used
+      }
+    }
   }
   if {$cells == 0} {
     error "no standard cells in $def_file"
@@ -72,10 +83,10 @@ if {[catch {
   # SLVT share: under 20% of the cells before the B-stepping, at most 28% from it on
   set share [expr {100.0 * $slvt / $cells}]
   set stepping [setting LAYOUT_STEPPING A]
-  if {$stepping ni {A B C fast D}} {
-    error "LAYOUT_STEPPING is A, B, C, fast or D, not $stepping"
+  if {$stepping ni {A B C fast D E0 E1}} {
+    error "LAYOUT_STEPPING is A, B, C, fast, D, E0 or E1, not $stepping"
   }
-  if {$stepping in {B C fast D}} {
+  if {$stepping in {B C fast D E0 E1}} {
     result slvt [expr {$share <= 28.0}] [format "%d of %d cells SLVT = %.2f%% (cap 28%%)" $slvt $cells $share]
   } else {
     result slvt [expr {$share < 20.0}] [format "%d of %d cells SLVT = %.2f%% (under 20%%)" $slvt $cells $share]
@@ -85,6 +96,12 @@ if {[catch {
   set share [expr {100.0 * $hold_area / $cell_area}]
   result hold [expr {$share < 10.0}] [format "%d cells named %s*, %.1f of %.1f um2 = %.2f%% (under 10%%)" \
     $hold_cells $hold_prefix $hold_area $cell_area $share]
+  if {$stepping in {E0 E1}} {
+    set share [expr {100.0 * ($hold_area + $spare_hold_area) / $cell_area}]
+    result spare_hold [expr {$spare_hold_cells > 0 && $share < 10.0}] [format \
+      "%d spare hold cells (%d in use), %.1f um2, with the hold cells %.2f%% (under 10%%)" \
+      $spare_hold_cells $spare_hold_used $spare_hold_area $share]
+  }
 
   # Every third M7 track is blocked from the south to the north edge. The
   # tracks that the blockages cover best fix which third is reserved.
