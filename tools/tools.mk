@@ -57,6 +57,8 @@ SIM_VERILATE := $(SIM) verilate
 EQUIV_NETLIST ?= $(SYN_DIR)/$(TOP).v
 EQUIV_DIR ?= build/equiv/$(basename $(notdir $(EQUIV_NETLIST)))
 EQUIV_STAGES ?= $(SYN_DIR)/stages
+# wall-clock budget of one proof, in seconds
+EQUIV_BUDGET ?= 600
 comma := ,
 EQUIV_LIBS := $(foreach vt,L SL R,$(foreach group,AO_$(vt)VT_SS_nldm_211120.lib.gz INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
   OA_$(vt)VT_SS_nldm_211120.lib.gz SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz SEQ_$(vt)VT_SS_nldm_220123.lib,\
@@ -71,7 +73,7 @@ $(SYNTH) ref --top $(TOP) -G LANES=$(LANES) $(addprefix --lib ,$(EQUIV_LIBS)) --
 perl -0pe 's/,\s*scan_out\s*\)/)/; s/\boutput\s*\[15:0\]\s*scan_out\s*;/wire [15:0] scan_out;/' \
   $(1) > $(2)/in/netlist.v
 cp -r $(EQUIV_STAGES) $(2)/in/stages
-sed -e "s|@TOP@|$(TOP)|g" -e "s|@LIBS@|$(subst ' ','$(comma) ',$(foreach lib,$(EQUIV_LIBS),'$(realpath $(lib))'))|" \
+sed -e "s|@TOP@|$(TOP)|g" -e "s|@BUDGET@|$(EQUIV_BUDGET)|" -e "s|@LIBS@|$(subst ' ','$(comma) ',$(foreach lib,$(EQUIV_LIBS),'$(realpath $(lib))'))|" \
   tools/eqcheck.yaml > $(2)/job.yaml
 endef
 
@@ -95,3 +97,6 @@ equiv-fault: $(SYN_DIR)/$(TOP).v
 	  grep -E 'Found difference|Verdict' run.log; test $$status -eq 1 && grep -q 'Verdict: NOT-EQUIVALENT' run.log; }
 
 .PHONY: synth equiv equiv-fault
+
+# A metal revision's patch logic mapped onto the spare gates' masters (PATCH_CELLS).
+PATCH_SYNTH = $(SYNTH) tools/patch_synth.tcl
