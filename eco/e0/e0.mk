@@ -16,7 +16,7 @@ E0_VARS = RTL_FILES="$(D_RTL)" SYN_DIR=$(D_DIR)/syn SYN_SDC=eco/func.sdc \
 
 # the layout up to E0_STAGE, with the pins of the released C-stepping
 E0_STAGE ?= finish
-e0-layout: d-synth eco_c
+e0-layout: d-synth d-layout eco_c
 	$(MAKE) $(E0_STAGE) $(E0_VARS)
 
 $(E0_PNR_DIR)/final.odb: e0-layout
