@@ -1,8 +1,9 @@
 # CCP decision unit: build, layout, checks and sign-off
 #
 #   make test       what CI runs on every landing (about 20 minutes)
-#   make signoff    every level from a clean checkout to GDS, both ECOs, the 1.1 GHz speed grade
-#                   and the D-stepping included, then the sign-off command
+#   make signoff    every level from a clean checkout to GDS, both ECOs, the 1.1 GHz speed grade,
+#                   the D-stepping and the E-stepping's base and metal revision included, then the
+#                   sign-off command
 #
 # The tools behind synthesis, layout, simulation and equivalence are named in tools/.
 
@@ -18,6 +19,7 @@ include eco/c/c.mk
 include fast/fast.mk
 include eco/d/d.mk
 include eco/e0/e0.mk
+include eco/e1/e1.mk
 include scripts/ir_estimate.mk
 
 SIGNOFF ?= signoff
@@ -48,16 +50,20 @@ place-equiv: place
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(PNR_DIR)/place.def
 
-test: model-test bench c-model-test c-bench fast-bench d-bench d-gate-assertion synth equiv equiv-fault place layout-check layout-check-test place-equiv early checks-on-faults
+test: model-test bench c-model-test c-bench fast-bench d-bench d-gate-assertion e1-model-test e1-bench synth equiv equiv-fault place layout-check layout-check-test place-equiv early checks-on-faults
 	@echo "test: all steps passed"
 
 # hand-off views of every revision and of the speed grade
-handoff: finish eco_b eco_c fast-eco d-final
+handoff: finish eco_b eco_c fast-eco d-final e0-final e1-final
 	$(MAKE) views VIEWS_REVISION=$(PNR_DIR)
 	$(MAKE) views VIEWS_REVISION=$(PNR_ECO_DIR) VIEWS_SDC=eco/func.sdc VIEWS_SHIFT_SDC=eco/shift.sdc
 	$(MAKE) views VIEWS_REVISION=$(ECO_C_DIR) VIEWS_SDC=eco/func.sdc VIEWS_SHIFT_SDC=eco/shift.sdc
 	$(MAKE) views VIEWS_REVISION=$(FAST_ECO_DIR) VIEWS_SDC=fast/func.sdc VIEWS_SHIFT_SDC=fast/shift.sdc
 	$(MAKE) views VIEWS_REVISION=$(D_FINAL_DIR) VIEWS_SDC=eco/func.sdc VIEWS_SHIFT_SDC=eco/shift.sdc
+	$(MAKE) views VIEWS_REVISION=$(E0_PNR_DIR) VIEWS_SDC=eco/func.sdc VIEWS_SHIFT_SDC=eco/shift.sdc
+	cp $(E0_PNR_DIR)/spares.tsv $(E0_PNR_DIR)/views/
+	$(MAKE) views VIEWS_REVISION=$(E1_ECO_DIR) VIEWS_SDC=eco/func.sdc VIEWS_SHIFT_SDC=eco/shift.sdc
+	cp $(E0_PNR_DIR)/spares.tsv $(E1_ECO_DIR)/spare_use.tsv $(E1_ECO_DIR)/views/
 
 # the project's own checks on a revision's final layout
 own-checks-a: finish $(PNR_DIR)/final.v
@@ -86,7 +92,7 @@ clock-figures:
 	  test $$status -eq 0 || exit 1; \
 	done
 
-# Static drop of the C-stepping, the speed grade and the D-stepping with each SRAM at its power-analysis
+# Static drop of the C-stepping, the speed grade, the D-stepping and both E-stepping levels with each SRAM at its power-analysis
 # figure (the Liberty figure on the workload plus the specification's, as sign-off takes it),
 # at the Liberty figure alone and at the specification's alone: estimates after sign-off.
 ir-estimates:
@@ -99,27 +105,75 @@ ir-estimates:
 	for mw in tsv+2.0 tsv 2.0; do \
 	  $(MAKE) ir-estimate IR_REVISION_DEF=$(D_FINAL_DIR)/final.def IR_SIGNOFF=build/signoff/ccp_d IR_MACRO_MW=$$mw || exit 1; \
 	done
+	for mw in tsv+2.0 tsv 2.0; do \
+	  $(MAKE) ir-estimate IR_REVISION_DEF=$(E0_PNR_DIR)/final.def IR_SIGNOFF=build/signoff/ccp_e0 IR_MACRO_MW=$$mw || exit 1; \
+	  $(MAKE) ir-estimate IR_REVISION_DEF=$(E1_ECO_DIR)/final.def IR_SIGNOFF=build/signoff/ccp_e1 IR_MACRO_MW=$$mw || exit 1; \
+	done
 
-# every level from a clean checkout to GDS, both ECOs, the speed grade and the D-stepping
-# included, the proofs of the C-stepping's, the speed grade's and the D-stepping's netlists
-# against their RTL, then the sign-off command; a failure of one part does not stop the
-# others, and the target fails if any failed
-signoff: finish eco_b eco_c fast-eco d-final
-	status=0; \
-	$(MAKE) own-checks-a || status=1; \
-	$(MAKE) own-checks-b || status=1; \
-	$(MAKE) own-checks-c || status=1; \
-	$(MAKE) own-checks-fast || status=1; \
-	$(MAKE) own-checks-d || status=1; \
-	$(MAKE) c-equiv || status=1; \
-	$(MAKE) fast-equiv || status=1; \
-	$(MAKE) d-equiv || status=1; \
-	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run $(CONFIG_B) $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run $(CONFIG_C) $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run $(CONFIG_FAST) $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run $(CONFIG_D) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) ir-estimates || status=1; \
-	exit $$status
+# Every level from a clean checkout to GDS, then the sign-off command. The levels are built
+# first, two jobs at a time. A sign-off run peaks at about 17 GB, so the runs then go one at a
+# time in a chain, and the own checks, proofs and drop estimates go in a second chain beside it.
+# Neither chain builds anything, so no two makes weigh the same stamps at once. A failure of one
+# part does not stop the others: each writes its status, and the target fails if any failed.
+# build/signoff/jobs.log gives each job's wall time and peak memory.
+SIGNOFF_STATUS := build/signoff/status
+JOB = mkdir -p $(SIGNOFF_STATUS); start=$$(date +%s); \
+  if /usr/bin/time -f "%M" -o $(SIGNOFF_STATUS)/$@.memory
 
-.PHONY: model-test cases bench place-equiv early test handoff own-checks-a own-checks-b clock-figures ir-estimates signoff
+define job_end
+  then echo pass > $(SIGNOFF_STATUS)/$@; else echo fail > $(SIGNOFF_STATUS)/$@; fi; \
+  echo "$@ $$(( $$(date +%s) - start )) s $$(tail -1 $(SIGNOFF_STATUS)/$@.memory) kB $$(cat $(SIGNOFF_STATUS)/$@)" \
+    >> build/signoff/jobs.log
+endef
+
+SIGNOFF_BUILDS := finish eco_b eco_c fast-eco d-final e0-final e1-final e1-netlist
+
+signoff-builds:
+	@$(JOB) $(MAKE) -j2 $(SIGNOFF_BUILDS); $(job_end)
+
+# sign-off runs, one after the other
+signoff-run-a:
+	@$(JOB) $(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS); $(job_end)
+signoff-run-b: signoff-run-a
+	@$(JOB) $(SIGNOFF) run $(CONFIG_B) $(SIGNOFF_FLAGS); $(job_end)
+signoff-run-c: signoff-run-b
+	@$(JOB) $(SIGNOFF) run $(CONFIG_C) $(SIGNOFF_FLAGS); $(job_end)
+signoff-run-fast: signoff-run-c
+	@$(JOB) $(SIGNOFF) run $(CONFIG_FAST) $(SIGNOFF_FLAGS); $(job_end)
+signoff-run-d: signoff-run-fast
+	@$(JOB) $(SIGNOFF) run $(CONFIG_D) $(SIGNOFF_FLAGS); $(job_end)
+signoff-run-e0: signoff-run-d
+	@$(JOB) $(SIGNOFF) run $(CONFIG_E0) $(SIGNOFF_FLAGS); $(job_end)
+signoff-run-e1: signoff-run-e0
+	@$(JOB) $(SIGNOFF) run $(CONFIG_E1) $(SIGNOFF_FLAGS); $(job_end)
+
+# own checks and proofs beside the runs, then the drop estimates, which read the runs' power
+signoff-checks-a:
+	@$(JOB) $(MAKE) own-checks-a; $(job_end)
+signoff-checks-b: signoff-checks-a
+	@$(JOB) $(MAKE) own-checks-b; $(job_end)
+signoff-checks-c: signoff-checks-b
+	@$(JOB) $(MAKE) own-checks-c c-equiv; $(job_end)
+signoff-checks-fast: signoff-checks-c
+	@$(JOB) $(MAKE) own-checks-fast fast-equiv; $(job_end)
+signoff-checks-d: signoff-checks-fast
+	@$(JOB) $(MAKE) own-checks-d d-equiv; $(job_end)
+signoff-checks-e0: signoff-checks-d
+	@$(JOB) $(MAKE) own-checks-e0; $(job_end)
+signoff-checks-e1: signoff-checks-e0
+	@$(JOB) $(MAKE) own-checks-e1 e1-equiv; $(job_end)
+signoff-ir: signoff-checks-e1 signoff-run-e1
+	@$(JOB) $(MAKE) ir-estimates; $(job_end)
+
+SIGNOFF_JOBS := $(addprefix signoff-run-,a b c fast d e0 e1) $(addprefix signoff-checks-,a b c fast d e0 e1) signoff-ir
+
+signoff:
+	rm -rf $(SIGNOFF_STATUS) build/signoff/jobs.log
+	$(MAKE) signoff-builds
+	$(MAKE) -j2 -k $(SIGNOFF_JOBS) || true
+	@cat build/signoff/jobs.log
+	@failed=0; for job in signoff-builds $(SIGNOFF_JOBS); do \
+	  test "$$(cat $(SIGNOFF_STATUS)/$$job 2>/dev/null)" = pass || { echo "signoff: $$job did not pass"; failed=1; }; \
+	done; exit $$failed
+
+.PHONY: model-test cases bench place-equiv early test handoff own-checks-a own-checks-b clock-figures ir-estimates signoff signoff-builds $(SIGNOFF_JOBS)

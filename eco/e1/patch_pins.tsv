@@ -1,0 +1,83 @@
+# port	kind	pin or register
+fit_d	net	u_fit.w_cb[3]$_DFFE_PP_/D
+rule_valid_n	net	u_fit.rule_valid$_DFF_P_/QN
+luma_zero	net	_118824_/Y
+fit_marked_d	rewire	u_fit.w_cb[3]$_DFFE_PP_/D
+head_t3_n	net	_156805_/A
+head_t2	net	u_sequencer.head_w_cb[2]$_DFF_P_/D
+head_w3	rewire	u_sequencer.head_w_cb[3]$_DFF_P_/D
+head_luma_zero_d	flop	u_sequencer.head_luma_zero
+head_luma_zero_n	flop	u_sequencer.head_luma_zero
+ccp_off_n	net	u_registers.ccp_off$_DFFE_PP_/QN
+started_n	net	u_sequencer.started$_DFFE_PP_/QN
+issue_n	net	_155333_/Y
+list_coded_d	flop	u_sequencer.list_coded
+list_coded_n	flop	u_sequencer.list_coded
+round_coded_d	flop	u_sequencer.round_coded
+round_coded_n	flop	u_sequencer.round_coded
+queue_write_0	net	_148587_/A1
+queue_write_1	net	_148603_/A1
+queue_coded_0_d	flop	u_select.queue_coded[0]
+queue_coded_0_n	flop	u_select.queue_coded[0]
+queue_coded_1_d	flop	u_select.queue_coded[1]
+queue_coded_1_n	flop	u_select.queue_coded[1]
+drain_first	net	_133831_/Y
+queue_drain_n	net	u_select.queue_drain[0]$_DFF_P_/QN
+beat_coded_d	flop	u_select.beat_coded
+beat_coded_n	flop	u_select.beat_coded
+lane_take[0]	net	_132963_/B2
+widx_n[0]	net	u_select.beat_lanes[10]$_DFFE_PP_/QN
+widx_n[1]	net	u_select.beat_lanes[11]$_DFFE_PP_/QN
+widx_n[2]	net	u_select.beat_lanes[12]$_DFFE_PP_/QN
+bins_d[0]	flop	g_lane[0].u_lane.round_bins[0]
+bins_n[0]	flop	g_lane[0].u_lane.round_bins[0]
+bins_d[1]	flop	g_lane[0].u_lane.round_bins[1]
+bins_n[1]	flop	g_lane[0].u_lane.round_bins[1]
+bins_d[2]	flop	g_lane[0].u_lane.round_bins[2]
+bins_n[2]	flop	g_lane[0].u_lane.round_bins[2]
+first_n[0]	net	g_lane[0].u_lane.stage_first[7]$_DFF_P_/QN
+rate_n[0]	net	g_lane[0].u_lane.rate[0]$_DFFE_PP_/QN
+rate_n[1]	net	g_lane[0].u_lane.rate[1]$_DFFE_PP_/QN
+rate_n[2]	net	g_lane[0].u_lane.rate[2]$_DFFE_PP_/QN
+lane_take[1]	net	_132956_/B2
+widx_n[4]	net	u_select.beat_lanes[26]$_DFFE_PP_/QN
+widx_n[5]	net	u_select.beat_lanes[27]$_DFFE_PP_/QN
+widx_n[6]	net	u_select.beat_lanes[28]$_DFFE_PP_/QN
+bins_d[3]	flop	g_lane[1].u_lane.round_bins[0]
+bins_n[3]	flop	g_lane[1].u_lane.round_bins[0]
+bins_d[4]	flop	g_lane[1].u_lane.round_bins[1]
+bins_n[4]	flop	g_lane[1].u_lane.round_bins[1]
+bins_d[5]	flop	g_lane[1].u_lane.round_bins[2]
+bins_n[5]	flop	g_lane[1].u_lane.round_bins[2]
+first_n[1]	net	g_lane[1].u_lane.stage_first[7]$_DFF_P_/QN
+rate_n[3]	net	g_lane[1].u_lane.rate[0]$_DFFE_PP_/QN
+rate_n[4]	net	g_lane[1].u_lane.rate[1]$_DFFE_PP_/QN
+rate_n[5]	net	g_lane[1].u_lane.rate[2]$_DFFE_PP_/QN
+lane_take[2]	net	_132950_/B2
+widx_n[8]	net	u_select.beat_lanes[42]$_DFFE_PP_/QN
+widx_n[9]	net	u_select.beat_lanes[43]$_DFFE_PP_/QN
+widx_n[10]	net	u_select.beat_lanes[44]$_DFFE_PP_/QN
+bins_d[6]	flop	g_lane[2].u_lane.round_bins[0]
+bins_n[6]	flop	g_lane[2].u_lane.round_bins[0]
+bins_d[7]	flop	g_lane[2].u_lane.round_bins[1]
+bins_n[7]	flop	g_lane[2].u_lane.round_bins[1]
+bins_d[8]	flop	g_lane[2].u_lane.round_bins[2]
+bins_n[8]	flop	g_lane[2].u_lane.round_bins[2]
+first_n[2]	net	g_lane[2].u_lane.stage_first[7]$_DFF_P_/QN
+rate_n[6]	net	g_lane[2].u_lane.rate[0]$_DFFE_PP_/QN
+rate_n[7]	net	g_lane[2].u_lane.rate[1]$_DFFE_PP_/QN
+rate_n[8]	net	g_lane[2].u_lane.rate[2]$_DFFE_PP_/QN
+start_0[0]	rewire	_134131_/A
+start_0[0]	rewire	_134133_/A3
+high	high	_134131_/B
+high	high	_134133_/A2
+lane0_start_1_n	rewire	_134136_/B
+start_2_n[0]	rewire	_134139_/CI
+start_0[1]	rewire	_134111_/B
+start_0[1]	rewire	_134022_/B
+start_1[1]	rewire	_134024_/B
+start_2_n[1]	rewire	_134027_/CI
+start_0[2]	rewire	_134094_/B
+start_0[2]	rewire	_134093_/B
+start_1[2]	rewire	_134097_/B
+start_2_n[2]	rewire	_134101_/CI
