@@ -59,6 +59,9 @@ EQUIV_DIR ?= build/equiv/$(basename $(notdir $(EQUIV_NETLIST)))
 EQUIV_STAGES ?= $(SYN_DIR)/stages
 # wall-clock budget of one proof, in seconds
 EQUIV_BUDGET ?= 600
+# A second synthesis's stages as further hints, for a netlist that mixes two syntheses.
+EQUIV_EXTRA_STAGES ?=
+EQUIV_HINTS = 'in/stages'$(if $(EQUIV_EXTRA_STAGES),$(comma) 'in/stages_extra')
 comma := ,
 EQUIV_LIBS := $(foreach vt,L SL R,$(foreach group,AO_$(vt)VT_SS_nldm_211120.lib.gz INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
   OA_$(vt)VT_SS_nldm_211120.lib.gz SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz SEQ_$(vt)VT_SS_nldm_220123.lib,\
@@ -73,7 +76,8 @@ $(SYNTH) ref --top $(TOP) -G LANES=$(LANES) $(addprefix --lib ,$(EQUIV_LIBS)) --
 perl -0pe 's/,\s*scan_out\s*\)/)/; s/\boutput\s*\[15:0\]\s*scan_out\s*;/wire [15:0] scan_out;/' \
   $(1) > $(2)/in/netlist.v
 cp -r $(EQUIV_STAGES) $(2)/in/stages
-sed -e "s|@TOP@|$(TOP)|g" -e "s|@BUDGET@|$(EQUIV_BUDGET)|" -e "s|@LIBS@|$(subst ' ','$(comma) ',$(foreach lib,$(EQUIV_LIBS),'$(realpath $(lib))'))|" \
+$(if $(EQUIV_EXTRA_STAGES),cp -r $(EQUIV_EXTRA_STAGES) $(2)/in/stages_extra)
+sed -e "s|@TOP@|$(TOP)|g" -e "s|@BUDGET@|$(EQUIV_BUDGET)|" -e "s|@HINTS@|$(EQUIV_HINTS)|" -e "s|@LIBS@|$(subst ' ','$(comma) ',$(foreach lib,$(EQUIV_LIBS),'$(realpath $(lib))'))|" \
   tools/eqcheck.yaml > $(2)/job.yaml
 endef
 
