@@ -73,9 +73,10 @@ e1-connect: $(E1_ECO_DIR)/patched.def
 
 # The revision's netlist: the D-stepping's synthesized netlist with the patch applied at the
 # netlist level, each new register a flip-flop of its own. It is the reference of the final
-# netlist's comparison, and it is proved equal to the patched RTL with the D-stepping's synthesis
-# stages as hints. A full synthesis of the patched RTL differs from the base in every cone, as
-# in the C-stepping.
+# netlist's comparison, and it is proved equal to the patched RTL with the synthesis stages of
+# both the D-stepping and the patched RTL as hints: the first guide the bulk of the netlist, the
+# second the lanes' products behind the changed rate. A full synthesis of the patched RTL differs
+# from the base in every cone, as in the C-stepping.
 E1_NETLIST := $(E1_DIR)/netlist/$(TOP).v
 
 $(E1_NETLIST): $(E1_PATCH_DIR)/patch_cells.tsv eco/e1/patch_pins.tsv scripts/patch_netlist.py $(D_DIR)/syn/$(TOP).v
@@ -86,7 +87,8 @@ $(E1_NETLIST): $(E1_PATCH_DIR)/patch_cells.tsv eco/e1/patch_pins.tsv scripts/pat
 e1-netlist: $(E1_NETLIST)
 
 e1-equiv: $(E1_NETLIST) e1-synth
-	$(MAKE) equiv $(E1_VARS) EQUIV_NETLIST=$(E1_NETLIST) EQUIV_STAGES=$(D_DIR)/syn/stages EQUIV_DIR=build/equiv/e1_netlist
+	$(MAKE) equiv $(E1_VARS) EQUIV_NETLIST=$(E1_NETLIST) EQUIV_STAGES=$(D_DIR)/syn/stages \
+	  EQUIV_EXTRA_STAGES=$(E1_SYN_DIR)/stages EQUIV_BUDGET=1200 EQUIV_DIR=build/equiv/e1_netlist
 
 .PHONY: e1-netlist e1-equiv
 
