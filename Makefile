@@ -110,70 +110,92 @@ ir-estimates:
 	  $(MAKE) ir-estimate IR_REVISION_DEF=$(E1_ECO_DIR)/final.def IR_SIGNOFF=build/signoff/ccp_e1 IR_MACRO_MW=$$mw || exit 1; \
 	done
 
-# Every level from a clean checkout to GDS, then the sign-off command. The levels are built
-# first, two jobs at a time. A sign-off run peaks at about 17 GB, so the runs then go one at a
-# time in a chain, and the own checks, proofs and drop estimates go in a second chain beside it.
-# Neither chain builds anything, so no two makes weigh the same stamps at once. A failure of one
-# part does not stop the others: each writes its status, and the target fails if any failed.
-# build/signoff/jobs.log gives each job's wall time and peak memory.
+# Every level from a clean checkout to GDS, then the sign-off command, in three chains side by
+# side: the builds, level after level; the sign-off runs, one at a time because a run peaks at
+# about 18 GB, each as soon as its level is built; and the own checks and proofs, which start once
+# every level is built, so that no two makes weigh the same stamps at once. The drop estimates
+# read the runs' power and come last. A failure of one part does not stop the others: each
+# writes its status, and the target fails if any failed. build/signoff/jobs.log gives each job's
+# wall time and peak memory.
 SIGNOFF_STATUS := build/signoff/status
-JOB = mkdir -p $(SIGNOFF_STATUS); start=$$(date +%s); \
-  if /usr/bin/time -f "%M" -o $(SIGNOFF_STATUS)/$@.memory
+SIGNOFF_LEVELS := a b c fast d e0 e1
+BUILD_a := finish
+BUILD_b := eco_b
+BUILD_c := eco_c
+BUILD_fast := fast-eco
+BUILD_d := d-final
+BUILD_e0 := e0-final
+BUILD_e1 := e1-final e1-netlist
+RUN_a := $(CONFIG)
+RUN_b := $(CONFIG_B)
+RUN_c := $(CONFIG_C)
+RUN_fast := $(CONFIG_FAST)
+RUN_d := $(CONFIG_D)
+RUN_e0 := $(CONFIG_E0)
+RUN_e1 := $(CONFIG_E1)
+CHECKS_a := own-checks-a
+CHECKS_b := own-checks-b
+CHECKS_c := own-checks-c c-equiv
+CHECKS_fast := own-checks-fast fast-equiv
+CHECKS_d := own-checks-d d-equiv
+CHECKS_e0 := own-checks-e0
+CHECKS_e1 := own-checks-e1 e1-equiv
 
-define job_end
-  then echo pass > $(SIGNOFF_STATUS)/$@; else echo fail > $(SIGNOFF_STATUS)/$@; fi; \
-  echo "$@ $$(( $$(date +%s) - start )) s $$(tail -1 $(SIGNOFF_STATUS)/$@.memory) kB $$(cat $(SIGNOFF_STATUS)/$@)" \
-    >> build/signoff/jobs.log
+# a job: its command timed, its status and a line in the jobs log
+define job
+mkdir -p $(SIGNOFF_STATUS); start=$$(date +%s); \
+if /usr/bin/time -f "%M" -o $(SIGNOFF_STATUS)/$(1).memory $(2); then echo pass > $(SIGNOFF_STATUS)/$(1); \
+else echo fail > $(SIGNOFF_STATUS)/$(1); fi; \
+echo "$(1) $$(( $$(date +%s) - start )) s $$(tail -1 $(SIGNOFF_STATUS)/$(1).memory) kB $$(cat $(SIGNOFF_STATUS)/$(1))" \
+  >> build/signoff/jobs.log
 endef
 
-SIGNOFF_BUILDS := finish eco_b eco_c fast-eco d-final e0-final e1-final e1-netlist
+# waits for a build's status; a failed build fails the jobs behind it
+define wait_for
+while [ ! -e $(SIGNOFF_STATUS)/$(1) ]; do sleep 20; done; test "$$(cat $(SIGNOFF_STATUS)/$(1))" = pass
+endef
 
 signoff-builds:
-	@$(JOB) $(MAKE) -j2 $(SIGNOFF_BUILDS); $(job_end)
+	@for level in $(SIGNOFF_LEVELS); do \
+	  case $$level in \
+	    a) targets="$(BUILD_a)";; b) targets="$(BUILD_b)";; c) targets="$(BUILD_c)";; fast) targets="$(BUILD_fast)";; \
+	    d) targets="$(BUILD_d)";; e0) targets="$(BUILD_e0)";; e1) targets="$(BUILD_e1)";; \
+	  esac; \
+	  $(call job,build-$$level,$(MAKE) $$targets); \
+	done; echo done > $(SIGNOFF_STATUS)/builds
 
-# sign-off runs, one after the other
-signoff-run-a:
-	@$(JOB) $(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS); $(job_end)
-signoff-run-b: signoff-run-a
-	@$(JOB) $(SIGNOFF) run $(CONFIG_B) $(SIGNOFF_FLAGS); $(job_end)
-signoff-run-c: signoff-run-b
-	@$(JOB) $(SIGNOFF) run $(CONFIG_C) $(SIGNOFF_FLAGS); $(job_end)
-signoff-run-fast: signoff-run-c
-	@$(JOB) $(SIGNOFF) run $(CONFIG_FAST) $(SIGNOFF_FLAGS); $(job_end)
-signoff-run-d: signoff-run-fast
-	@$(JOB) $(SIGNOFF) run $(CONFIG_D) $(SIGNOFF_FLAGS); $(job_end)
-signoff-run-e0: signoff-run-d
-	@$(JOB) $(SIGNOFF) run $(CONFIG_E0) $(SIGNOFF_FLAGS); $(job_end)
-signoff-run-e1: signoff-run-e0
-	@$(JOB) $(SIGNOFF) run $(CONFIG_E1) $(SIGNOFF_FLAGS); $(job_end)
+define level_jobs
+signoff-run-$(1): $(if $(2),signoff-run-$(2))
+	@$$(call wait_for,build-$(1)); $$(call job,$$@,$(SIGNOFF) run $(RUN_$(1)) $(SIGNOFF_FLAGS))
 
-# own checks and proofs beside the runs, then the drop estimates, which read the runs' power
-signoff-checks-a:
-	@$(JOB) $(MAKE) own-checks-a; $(job_end)
-signoff-checks-b: signoff-checks-a
-	@$(JOB) $(MAKE) own-checks-b; $(job_end)
-signoff-checks-c: signoff-checks-b
-	@$(JOB) $(MAKE) own-checks-c c-equiv; $(job_end)
-signoff-checks-fast: signoff-checks-c
-	@$(JOB) $(MAKE) own-checks-fast fast-equiv; $(job_end)
-signoff-checks-d: signoff-checks-fast
-	@$(JOB) $(MAKE) own-checks-d d-equiv; $(job_end)
-signoff-checks-e0: signoff-checks-d
-	@$(JOB) $(MAKE) own-checks-e0; $(job_end)
-signoff-checks-e1: signoff-checks-e0
-	@$(JOB) $(MAKE) own-checks-e1 e1-equiv; $(job_end)
-signoff-ir: signoff-checks-e1 signoff-run-e1
-	@$(JOB) $(MAKE) ir-estimates; $(job_end)
+signoff-checks-$(1): $(if $(2),signoff-checks-$(2))
+	@while [ ! -e $(SIGNOFF_STATUS)/builds ]; do sleep 20; done; $$(call wait_for,build-$(1)); \
+	  $$(call job,$$@,$(MAKE) $(CHECKS_$(1)))
+endef
+$(eval $(call level_jobs,a,))
+$(eval $(call level_jobs,b,a))
+$(eval $(call level_jobs,c,b))
+$(eval $(call level_jobs,fast,c))
+$(eval $(call level_jobs,d,fast))
+$(eval $(call level_jobs,e0,d))
+$(eval $(call level_jobs,e1,e0))
 
-SIGNOFF_JOBS := $(addprefix signoff-run-,a b c fast d e0 e1) $(addprefix signoff-checks-,a b c fast d e0 e1) signoff-ir
+SIGNOFF_IR := ir-estimates
+
+signoff-ir: signoff-run-$(lastword $(SIGNOFF_LEVELS)) signoff-checks-$(lastword $(SIGNOFF_LEVELS))
+	@$(call job,$@,$(MAKE) $(SIGNOFF_IR))
+
+SIGNOFF_JOBS := signoff-builds $(addprefix signoff-run-,$(SIGNOFF_LEVELS)) $(addprefix signoff-checks-,$(SIGNOFF_LEVELS)) signoff-ir
 
 signoff:
 	rm -rf $(SIGNOFF_STATUS) build/signoff/jobs.log
-	$(MAKE) signoff-builds
-	$(MAKE) -j2 -k $(SIGNOFF_JOBS) || true
+	mkdir -p $(SIGNOFF_STATUS)
+	$(MAKE) -j3 -k $(SIGNOFF_JOBS) || true
 	@cat build/signoff/jobs.log
-	@failed=0; for job in signoff-builds $(SIGNOFF_JOBS); do \
+	@failed=0; for level in $(SIGNOFF_LEVELS); do for job in build-$$level signoff-run-$$level signoff-checks-$$level; do \
 	  test "$$(cat $(SIGNOFF_STATUS)/$$job 2>/dev/null)" = pass || { echo "signoff: $$job did not pass"; failed=1; }; \
-	done; exit $$failed
+	done; done; \
+	test "$$(cat $(SIGNOFF_STATUS)/signoff-ir 2>/dev/null)" = pass || { echo "signoff: signoff-ir did not pass"; failed=1; }; \
+	exit $$failed
 
-.PHONY: model-test cases bench place-equiv early test handoff own-checks-a own-checks-b clock-figures ir-estimates signoff signoff-builds $(SIGNOFF_JOBS)
+.PHONY: model-test cases bench place-equiv early test handoff own-checks-a own-checks-b clock-figures ir-estimates signoff $(SIGNOFF_JOBS)
