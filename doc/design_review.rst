@@ -159,3 +159,44 @@ The D-stepping's plan was read against the requirements and the rest of the plan
      - minor
      - The transpose is chosen by the parity of a running component count, as the design already does, and the example covers the first block only.
      - the workload's 1,492 cycles a block (at most 1,600) and equal access counts of the two transpose macros in the power plan (run r19: 4,608 writes and 9,216 reads each)
+
+Spare cells and a metal-only change: the E-stepping
+---------------------------------------------------
+
+The E-stepping's plan was read against the requirements and the rest of the plan. The bin counts of the syntax elements (1, 3, 4, 5 and 5 for v = 0 and abs(v) = 1, 2, 4 and 8), the cluster count (about 69 at a 20 um pitch over 27,650 um2) and the rise of utilization were worked again. Five cases failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix, or the reason for none
+     - covered by
+   * - 24
+     - A CCP_OFF write that lands between two rounds of a 32 x 32 block whose Cb list 0, 1/4, 1/8, 1/2 was built with CCP_OFF at 0: zero is scored in round 1 with its bin and 1/2 in round 2 without its bins, so 1/2 can win where either setting held for the whole block gives zero. The lane sees only a component and a weight and cannot tell the two apart.
+     - serious
+     - The condition is taken when the list is fixed (list_coded, beside the list) and travels with every round of the block (round_coded, the select's queue and beat_coded) to the lanes, which take their bins with the round settings.
+     - the bench run ccp_off_rounds: 224 sends of such a block with CCP_OFF toggled across all its rounds, every word the old or the new one, never the mixed word; it fails on a copy that takes the live register (run r23)
+   * - 25
+     - Spare flip-flops with their clock pin tied low cannot be used without changing the clock tree, which the metal revision holds, and 60 to 70 flip-flops off the chains break the scan rule. A dont_touch flip-flop also stops the tree builder.
+     - serious
+     - Each spare flip-flop joins the free clk net before the tree and the chains before the stitch, with D tied low; only the spare gates are dont_touch.
+     - scan shift through all 16 chains with the 76 spare flip-flops on the base and the metal revision, and the clock_tree item of the metal revision's frozen check (runs r22 and r23)
+   * - 26
+     - Rerouting each changed net whole rips its segments on M5 to M7, so those layers differ from the base and the frozen check fails.
+     - serious
+     - Every net keeps its wiring: a changed net gets branches to gained pins and loses its stubs at dropped pins, all on M1 to M4. The tie nets of the clusters in use are the one exception: their wires cover the spare pins, so they are routed again whole, and they lie on M1 to M3 in the base too. A stub that climbs to M5 is cut only below V4, so the revision keeps that upper piece on a net that has lost its last load.
+     - the layer compare of the base and the revision (only M1 to M4 and V1 to V3 differ) and the layers items of the frozen check (run r23)
+   * - 27
+     - A block with no luma energy and CCP enabled would gain lambda times the bins on every Cb and Cr cost, though nothing is coded for it.
+     - minor
+     - No bins for a block whose Syy is zero. The fit marks such a block with the unused weight code 12, and the sequencer takes the mark with the list.
+     - the bench run zero_luma, among normal blocks and also with NEIGHBOURS_OFF and CCP_OFF; it fails on a copy without the luma term (run r23)
+   * - 28
+     - Seven levels run as the five-level release ran, with nothing beside the sign-off runs, take about 6 h 31 min, past the six hours in which a release run must land.
+     - minor
+     - make signoff runs three chains side by side: the builds, the sign-off runs one at a time (18.1 GB at the peak, run r22) as each level is built, and the own checks and proofs once all are built. Each job's wall time and peak memory go to build/signoff/jobs.log.
+     - the wall time of release 1.4's run of make signoff, with its parts (not yet run)
+

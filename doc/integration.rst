@@ -6,7 +6,7 @@ The unit is one hard block, ``ccp``, placed once per encoder core. This note giv
 Hand-off views
 --------------
 
-``make handoff`` builds, for each revision (A-stepping from build/pnr, B-stepping from build/eco_b, C-stepping from build/eco_c, the 1.1 GHz speed grade from build/fast/eco and the D-stepping from build/d/pnr):
+``make handoff`` builds, for each revision (A-stepping from build/pnr, B-stepping from build/eco_b, C-stepping from build/eco_c, the 1.1 GHz speed grade from build/fast/eco, the D-stepping from build/d/pnr, and the E-stepping's base and metal revision from build/e0/pnr and build/e1/eco):
 
 .. list-table::
    :header-rows: 1
@@ -57,3 +57,11 @@ Test
 ----
 
 Sixteen scan chains run from scan_in[i] to scan_out[i], fifteen on clk and one on rclk. The chains invert; their lengths and polarities are in build/pnr/scan_chains.txt. In test, test_mode bypasses the reset synchronizers, and scan_en enables every clock gate, the D-stepping's SRAM clock gates included.
+
+The E-stepping's base adds 76 spare flip-flops to the chains (chains of 79 to 1,005 flip-flops), which its scan_chains.txt lists. Their D inputs are tied low in the base, so they shift like any other stage; the metal revision uses 15 of them as registers, and the chains stay as they are.
+
+Spare cells
+-----------
+
+The E-stepping's base holds 76 clusters of spare cells for later fixes in the metal masks. Each cluster has two INVx2, two BUFx2, two NAND2xp5, two NOR2xp33, an AOI22xp5, an OAI22xp5, an AO22x1, an XOR2xp5, an HB1xp67, a scan flip-flop SDFHx1 on the free clk tree and on a scan chain, and a tie-high and a tie-low cell that hold every spare gate input. The spare table (spares.tsv: name, master, place) goes with the base's and the metal revision's hand-off views, and the metal revision's spare_use.tsv gives the spares that it took and the function of each. A spare is named ``spare_<column>_<row>_<kind><n>``. The metal revision took 79 spares in 21 clusters, so 55 clusters remain untouched.
+

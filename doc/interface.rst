@@ -161,7 +161,7 @@ One word leaves per block, in block order.
    * - 63:44
      - Cr cost J, 20-bit floating value
 
-The weight codes, cost and floating format are defined in the specification (Function). dec_valid stays 1 and dec_data stable until the word transfers. Up to two words wait in the output FIFO, and the unit stops scoring new blocks while they wait, without losing or reordering anything.
+The weight codes, cost and floating format are defined in the specification (Function). From the E1 revision on, each cost J also counts lambda times the bins of the chosen weight's own syntax elements (specification, Scoring a candidate), so some decisions differ from those of the earlier steppings for the same block. dec_valid stays 1 and dec_data stable until the word transfers. Up to two words wait in the output FIFO, and the unit stops scoring new blocks while they wait, without losing or reordering anything.
 
 Register port
 -------------

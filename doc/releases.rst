@@ -1,9 +1,138 @@
 Release history
 ===============
 
-The block ``ccp`` has been released four times. Every release was built from a clean checkout of its commit and signed off there with the release bars (``signoff run --release``). The current targets and results of every revision are in README.rst, Targets and results, and every figure below names the run in runs/ that made it.
+The block ``ccp`` has been released four times. Every release was built from a clean checkout of its commit and signed off there with the release bars (``signoff run --release``). The current targets and results of the A- and B-steppings and of the E-stepping are in README.rst, Targets and results, those of the other revisions below, and every figure names the run in runs/ that made it.
 
 The block is one level, with no hardened partition inside it, so there is no hierarchy to time flat. The sign-off command's timing of the block is its whole timing.
+
+Targets and results of the C-stepping, the speed grade and the D-stepping
+--------------------------------------------------------------------------
+
+The README gives the targets and results of the A- and B-steppings, the hand-off's two revisions, and of the E-stepping. Those of the three revisions between them are these, as signed off in the runs named (timing is the sign-off command's, with extracted parasitics, 5% OCV and the specification's uncertainties).
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - C-stepping (r12, r13, r14)
+     - 1.1 GHz speed grade (r16, r17, r18)
+     - D-stepping (r19, r20)
+   * - setup slack, clk 1.0 GHz (speed grade 1.1 GHz) and rclk 200 MHz, func, SS
+     - 0 or more
+     - +34.5 ps
+     - +13.1 ps
+     - +17.2 ps (run r20)
+   * - hold slack, FF, uncertainty 5 ps (B, C and the speed grade: 10 ps)
+     - 0 or more
+     - +4.8 ps
+     - +9.4 ps
+     - +9.4 ps
+   * - setup and hold in shift mode, 100 MHz
+     - 0 or more
+     - +513 ps, +4.8 ps
+     - +352 ps, +9.4 ps
+     - +465 ps, +9.4 ps
+   * - data-net transition
+     - 150 ps (B, C and the speed grade: 100 ps)
+     - pass at 100 ps
+     - pass at 100 ps (86.7 ps after the clock-net ECO)
+     - pass at 100 ps (84.1 ps at an SRAM clock gate)
+   * - port budgets, port-register skew
+     - locked budgets; 30 ps
+     - pass; 23 ps
+     - pass; 12 ps (limit 45 ps at 0.909 ns)
+     - pass; 20 ps
+   * - clock insertion at the registers, SS (clk; rclk), and skew; SRAM clock pins against the registers' mean (run r10)
+     - SRAM pins on the register tree (no limit on the figures)
+     - same tree and one added sink: 254 to 284 ps, skew 30 ps
+     - new tree: 250 to 278 ps (262 ps), skew 28.5 ps; SRAM pins +3.9 to +30.1 ps, at leaf depth (run r18)
+     - new tree: 247 to 278 ps (262 ps), skew 31 ps; SRAM pins +23 to +37 ps, each behind its own clock gate at leaf depth (run r20)
+   * - SLVT share of cells
+     - 28% (plan: 20%)
+     - 2.84%
+     - 3.06%
+     - 2.01%
+   * - static IR drop per rail, each SRAM at its workload figure plus 2 mW (speed grade 2.2 mW), as the power figure takes it
+     - 3%
+     - 0.82%
+     - 0.98% (each SRAM at its workload figure plus 2.2 mW)
+     - 0.71%
+   * - hold buffers, share of standard-cell area (cells that hold repair inserted; every cell of the hold masters, the layout log's upper bound, in brackets)
+     - 10% after the ECO
+     - 1.60% (2.18%)
+     - 1.39% (2.63%)
+     - 1.25% (2.66%)
+   * - cycles per 32x32 block (workload)
+     - 1,600
+     - 1,492 (1,556 with CCP_OFF at 1, no target)
+     - 1,492 at 0.909 ns
+     - 1,492
+   * - 4x4 latency, last residual beat to dec_valid
+     - 80 cycles
+     - 75 (67 with CCP_OFF at 1)
+     - 75
+     - 75
+   * - cycles per 64x64 area, mixed sizes (ctu)
+     - 8,230
+     - 7,474
+     - 7,474
+     - 7,474
+   * - utilization at placement (cells over core less macros and halos)
+     - 52% at the start
+     - frozen
+     - 53.4% (same die)
+     - 52.5% (same die)
+   * - cells at synthesis (standard cells of the synthesized netlist; without its 568 buffers and 2 ties in brackets)
+     - about 50,000 (ceiling 100,000)
+     - 93,125 (92,553), the patched netlist
+     - 98,902 (97,950), the patched RTL at 0.909 ns
+     - 97,621 (96,647), the patched RTL with the SRAM clock gates
+   * - routing, DRC, LVS
+     - no violation
+     - 0, pass, pass
+     - 0, pass, pass
+     - 0, pass, pass
+   * - cells moved by the ECO
+     - 2% of placed cells
+     - 0 of 116,206 (385 added, 239 removed)
+     - not applicable (new layout; the clock-net ECO resized 1 buffer)
+     - not applicable (new layout, with the pins, pin order, macro placement and power grid of the released C-stepping)
+   * - power on the sustained workload (power_mw, an estimate with the SRAMs at their Liberty figure plus 2 mW, speed grade 2.2 mW)
+     - not a goal
+     - 111 mW
+     - 125 mW
+     - 84.3 mW against a goal of 94 mW (the C-stepping's 111 mW less 15%)
+
+The D-stepping's power against the C-stepping's, by kind, from the sign-off command's power analysis on the same workload (runs r19 and r20). Each SRAM is counted at its Liberty figure plus the 2.0 mW that the limits add, so these are estimates on the macro's typical-only view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - C-stepping
+     - D-stepping
+   * - the 14 SRAMs: clock pins and accesses (Liberty internal power)
+     - 37.74 mW
+     - 9.77 mW
+   * - the 14 SRAMs: switching and leakage
+     - 2.11 mW
+     - 1.94 mW
+   * - the 14 SRAMs: 2.0 mW each, added
+     - 28.00 mW
+     - 28.00 mW
+   * - registers
+     - 18.18 mW
+     - 17.77 mW
+   * - logic
+     - 17.26 mW
+     - 18.97 mW
+   * - clock buffers and gates
+     - 7.80 mW
+     - 7.82 mW
+   * - total (power_mw)
+     - 111.09 mW
+     - 84.26 mW
 
 Release 1.3
 -----------

@@ -80,6 +80,8 @@ where ``rice(r, k) = (r >> k) + 1 + k`` when ``r < (3 << k)``, and otherwise ``4
 
 A sub-block whose 16 levels are all zero costs 1 bit (its coded_sub_block_flag). Any other sub-block costs 1 bit plus the bits of its 16 coefficients. R is the sum over the block's sub-blocks, and D the sum of dist over all positions.
 
+From the E1 revision on, R also counts the bins of the candidate's own syntax elements, which the encoder codes with the chroma block. log2_res_scale_abs_plus1 is a truncated unary code with a largest value of 4, and res_scale_sign_flag follows it when it is not 0, so a candidate of scale value v adds 1 bin for v = 0, 3 for abs(v) = 1, 4 for abs(v) = 2 and 5 for abs(v) = 4 or 8. The syntax is coded only when cross-component prediction is enabled and the luma block has coded coefficients, so nothing is added to any candidate of a block whose list was fixed with CCP_OFF at 1, or whose Syy is zero. The condition belongs to the block as its list was fixed, not to the live register: it is taken with the list and travels with every round of the block, so that a CCP_OFF write between two rounds cannot give one round the bins and the next none. For example, a 32 x 32 block whose Cb list is 0, 1/4, 1/8 and 1/2 is scored with 1, 4, 3 and 5 added bins. A block with no luma energy scores every candidate alike (the weighted luma is zero), so its weight zero wins as before.
+
 Cost
 ~~~~
 
@@ -241,3 +243,6 @@ The macro has only a typical timing view, so every figure that rests on it is an
 The 1.1 GHz speed grade runs the same RTL as the C-stepping at a clk period of 0.909 ns, on the same die, pins, macro placement and power grid. Synthesis runs at the new period, and the layout is made anew with the same scripts. The stream budgets stay at 400, 450 and 500 ps, because the core's launching registers and wires do not get faster with our clock, so the block keeps 479, 429 and 379 ps inside for a port register and its buffer. Crossings and asynchronous inputs are bounded to one clk period (0.909 ns), rclk and scan shift keep their periods, and each SRAM is taken at 2.2 mW beside its workload power for the drop analysis. The cycle figures do not change, so the time per block drops by a tenth.
 
 The D-stepping has the C-stepping's function and limits at 1.0 GHz, with one goal more: power on the sustained 32x32 workload of at most 94 mW, counted as the C-stepping's 111 mW is counted. It is the C-stepping's RTL with the SRAM clock gates, synthesized and laid out anew with the same scripts on the same die, pins, pin order, macro placement and power grid. The tree and routing stages hold clock nets to 80 ps by our estimate, because our extraction read a long clock net 14% below sign-off on the speed grade (run r17). Its cycle figures are the C-stepping's.
+
+The E-stepping keeps the D-stepping's function and limits at 1.0 GHz and adds spare cells for changes in the metal masks alone. Its base, ``ccp_e0``, is the D-stepping's synthesized netlist laid out anew with the same scripts on the same die, pins, pin order, macro placement and power grid, with a cluster of 16 spare cells (two INVx2, two BUFx2, two NAND2xp5, two NOR2xp33, AOI22xp5, OAI22xp5, AO22x1, XOR2xp5, HB1xp67, a scan flip-flop SDFHx1 and a tie-high and tie-low cell, all LVT) on a grid of about 20 um over the placeable area, in the band, the channels and the row ends. The 76 clusters add 1,216 cells and 110 um2 of cell area (0.6% of it), and every standard cell stands within 15 um of one. Spare gates have their inputs on the cluster's tie cells and are kept from repair; each spare flip-flop is clocked from the free clk tree and stitched into a scan chain with D tied low, so that a fix rewires only D and QN. The spare table (name, master, place) goes with the hand-off views. The metal revision ``ccp_e1`` makes the E1 change of the rate above by rewiring spare cells of the base's routed layout, and keeps the base's cells, places, sizes, clock tree and every layer from M5 up. Its cycle figures are the D-stepping's.
+

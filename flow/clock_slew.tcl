@@ -18,45 +18,60 @@ proc clock_net_worst_slew {net} {
   return $worst
 }
 
-# A net that the largest clock buffer drives and still reads over the target is split: its
-# loads over the target take a buffer of their own, one size down, which the legalizer
-# places among them.
-proc split_clock_net {net target} {
-  set far {}
-  set far_iterms {}
-  set x 0
-  set y 0
+# A net that the largest clock buffer drives and still reads over the target hands its loads
+# over the target to the sibling net, driven from the same parent, whose driver stands nearest
+# to each. A buffer of their own would put them one level deeper than the registers' leaves.
+proc hand_over_loads {net target} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set siblings {}
+  foreach iterm [[[$driver findITerm A] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && $inst ne $driver && [[$inst getMaster] getName] in $::clock_buffers} {
+      lappend siblings $inst
+    }
+  }
+  if {[llength $siblings] == 0} {
+    puts [format "clock_slew: %s reads %.1f ps, and its driver has no sibling to take its loads" \
+      [$net getName] [clock_net_worst_slew $net]]
+    return 0
+  }
+  set moved 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
     }
     set pin [sta::db_to_sta_pin $iterm]
-    if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $target} {
-      lappend far $pin
-      lappend far_iterms $iterm
-      set box [[$iterm getInst] getBBox]
-      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
-      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) <= $target} {
+      continue
     }
-  }
-  set name [$net getName]_split
-  insert_buffer -load_pins $far -buffer_cell [lindex $::clock_buffers end-1] -buffer_name $name -net_name $name
-  foreach iterm [[[lindex $far_iterms 0] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set buffer [$iterm getInst]
+    lassign [[$iterm getInst] getLocation] x y
+    set nearest ""
+    foreach sibling $siblings {
+      lassign [$sibling getLocation] sx sy
+      set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $sibling
+        set nearest_distance $distance
+      }
     }
+    set target_net [[$nearest findITerm Y] getNet]
+    $iterm disconnect
+    $iterm connect $target_net
+    puts "clock_slew: [[$iterm getInst] getName] moved from [$net getName] to [$target_net getName]"
+    incr moved
   }
-  $buffer setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
-  $buffer setPlacementStatus PLACED
-  [[$buffer findITerm Y] getNet] setSigType CLOCK
-  puts [format "clock_slew: %s reads %.1f ps, %d of its loads moved to a new buffer" [$net getName] \
-    [clock_net_worst_slew $net] [llength $far]]
+  return $moved
 }
 
 proc mend_clock_slews {target} {
   set block [ord::get_db_block]
   set resized 0
-  set split 0
+  set relieved 0
   set left 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
@@ -86,9 +101,8 @@ proc mend_clock_slews {target} {
         set larger [lindex $kind [expr {$index + 1}]]
       }
     }
-    if {$larger eq "" && [lsearch -exact $::clock_buffers $master] >= 0} {
-      split_clock_net $net $target
-      incr split
+    if {$larger eq "" && [lsearch -exact $::clock_buffers $master] >= 0 && [hand_over_loads $net $target] > 0} {
+      incr relieved
       continue
     }
     if {$larger eq ""} {
@@ -102,8 +116,8 @@ proc mend_clock_slews {target} {
     puts [format "clock_slew: %s reads %.1f ps, driver %s from %s to %s" [$net getName] $slew \
       [$driver getName] $master $larger]
   }
-  puts [format "clock_slew: %d drivers resized and %d nets split for a target of %.1f ps, %d nets left over it" \
-    $resized $split $target $left]
+  puts [format "clock_slew: %d drivers resized and %d nets relieved of loads for a target of %.1f ps, %d nets left over it" \
+    $resized $relieved $target $left]
 }
 
 # clock gates by drive, for a gate that is its load's leaf driver

@@ -311,6 +311,103 @@ dict for {port uses} $ports {
   }
 }
 
+# The spare gates are weak. A net of the patch hands its loads that read over the target at
+# placement to the free spare buffer nearest its driver. A net of the base hands over its new
+# spare loads alone, so that its own loads keep their wiring and timing. The rate's start muxes
+# sit on the Rice loop, so their nets take no buffer.
+read_constraints
+foreach {kind number master} [concat $spare_lower_row $spare_upper_row] {
+  if {$kind eq "buf"} {
+    set buffer_master $master
+  }
+}
+
+proc load_slew {iterm} {
+  set pin [sta::db_to_sta_pin $iterm]
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+
+set buffered 0
+set used_spares [dict values $spare_of]
+set loop_nets {}
+dict for {name inst} $spare_of {
+  if {[string match start_* $name]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        lappend loop_nets [$iterm getNet]
+      }
+    }
+  }
+}
+estimate_parasitics -placement
+foreach pass {once} {
+  set nets {}
+  dict for {name inst} $spare_of {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![string match spare_*_high [$net getName]] &&
+          ![string match spare_*_low [$net getName]]} {
+        lappend nets $net
+      }
+    }
+  }
+  foreach net [lsort -unique $nets] {
+    if {$net in $loop_nets} {
+      continue
+    }
+    set driver ""
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set new_net [string match eco_e1_* [$net getName]]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && ($new_net || [$iterm getInst] in $used_spares) &&
+          [load_slew $iterm] > $::env(ECO_SLEW_PS)} {
+        lappend far $iterm
+      }
+    }
+    if {[llength $far] == 0} {
+      continue
+    }
+    lassign [centre $driver] x y
+    set nearest ""
+    foreach inst [dict get $free $buffer_master] {
+      lassign [centre $inst] bx by
+      set distance [expr {abs($bx - $x) + abs($by - $y)}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $inst
+        set nearest_distance $distance
+      }
+    }
+    if {$nearest eq ""} {
+      error "eco: no free spare $buffer_master left for [$net getName]"
+    }
+    dict set free $buffer_master [lsearch -all -inline -not -exact [dict get $free $buffer_master] $nearest]
+    $nearest setDoNotTouch 0
+    set input [$nearest findITerm A]
+    [$input getNet] setDoNotTouch 0
+    lappend tie_nets [$input getNet]
+    $input disconnect
+    $input connect $net
+    set output [odb::dbNet_create $block eco_e1_buffered_$buffered]
+    [$nearest findITerm Y] connect $output
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    dict set spare_of buffer_$buffered $nearest
+    puts "eco: [$net getName] hands [llength $far] loads to [$nearest getName]"
+    incr buffered
+  }
+}
+puts "eco: $buffered spare buffers on slow nets"
+
 foreach net [lsort -unique $tie_nets] {
   $net setDoNotTouch 1
 }

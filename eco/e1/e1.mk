@@ -53,6 +53,7 @@ e1-patch: $(E1_PATCH_DIR)/patch_cells.tsv
 # connections of the metal revision on the base's routed database
 E1_ECO_DIR := $(E1_DIR)/eco
 E1_ECO_VARS = PNR_DIR=$(abspath $(E1_ECO_DIR)) PNR_SETTINGS=$(abspath eco/e0/settings.tcl) \
+  PNR_SDC=$(abspath $(D_DIR)/syn/ccp.sdc) ECO_SLEW_PS=60 \
   ECO_BASE_DB=$(abspath $(E0_PNR_DIR)/final.odb) ECO_PINS=$(abspath eco/e1/patch_pins.tsv) \
   ECO_CELLS=$(abspath $(E1_PATCH_DIR)/patch_cells.tsv)
 
@@ -146,3 +147,9 @@ own-checks-e1: e1-final $(E1_ECO_DIR)/final.v
 	$(MAKE) clock-figures CLOCK_VIEWS=$(E1_ECO_DIR)/views CLOCK_SDC=eco/func.sdc CLOCK_SRAM_GATES=1
 
 .PHONY: e1-final e1-layers e1-paths own-checks-e1
+
+# small picture of the metal revision's routed block for the README
+doc/images/ccp_e1_routed.png: $(E1_ECO_DIR)/final.odb flow/image.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PNR_IMAGE_DEF=$(E1_ECO_DIR)/final.def PNR_IMAGE=$@ PNR_IMAGE_RESOLUTION=0.35 \
+	  openroad -no_splash -exit flow/image.tcl > $(E1_ECO_DIR)/doc_image.log 2>&1

@@ -41,6 +41,7 @@ module ccp_e1_patch (
   input  logic [2:0][2:0] bins_n,
   input  logic [2:0]      first_n,
   input  logic [2:0][2:0] rate_n,
+  input  logic [2:0][1:0] rate_p,
   output logic [2:0]      start_0,
   output logic            lane0_start_1_n,
   output logic [2:1]      start_1,
@@ -61,7 +62,7 @@ module ccp_e1_patch (
 
   // lanes
   logic [2:0][2:0] lane_bins;
-  logic [2:0][2:0] start;
+  logic [2:0]      first;
 
   for (genvar lane = 0; lane < 3; lane++) begin : g_lane
     logic [3:0] widx;
@@ -74,14 +75,24 @@ module ccp_e1_patch (
     assign lane_bins[lane][2] = ~beat_coded_n & ~(pair & (widx[0] | widx[2]));
     for (genvar bit_index = 0; bit_index < 3; bit_index++) begin : g_bit
       assign bins_d[lane][bit_index] = lane_take[lane] ? lane_bins[lane][bit_index] : ~bins_n[lane][bit_index];
-      assign start[lane][bit_index] = first_n[lane] ? ~rate_n[lane][bit_index] : ~bins_n[lane][bit_index];
     end
-    assign start_0[lane] = start[lane][0];
-    assign start_2_n[lane] = ~start[lane][2];
+    assign first[lane] = ~first_n[lane];
   end
 
-  assign lane0_start_1_n = ~start[0][1];
-  assign start_1[1] = start[1][1];
-  assign start_1[2] = start[2][1];
+  // The rate's start sits on the Rice loop and drives an adder input, so each is the cluster's
+  // AO22x1, the strongest mux among the spares, in the polarity that its pin takes.
+  logic [2:0][2:0] bins_p;
+
+  assign bins_p = ~bins_n;
+
+  AO22x1_ASAP7_75t_L start_0_0 (.A1(first[0]), .A2(bins_p[0][0]), .B1(first_n[0]), .B2(rate_p[0][0]), .Y(start_0[0]));
+  AO22x1_ASAP7_75t_L start_1_0 (.A1(first[1]), .A2(bins_p[1][0]), .B1(first_n[1]), .B2(rate_p[1][0]), .Y(start_0[1]));
+  AO22x1_ASAP7_75t_L start_2_0 (.A1(first[2]), .A2(bins_p[2][0]), .B1(first_n[2]), .B2(rate_p[2][0]), .Y(start_0[2]));
+  AO22x1_ASAP7_75t_L start_0_1 (.A1(first[0]), .A2(bins_n[0][1]), .B1(first_n[0]), .B2(rate_n[0][1]), .Y(lane0_start_1_n));
+  AO22x1_ASAP7_75t_L start_1_1 (.A1(first[1]), .A2(bins_p[1][1]), .B1(first_n[1]), .B2(rate_p[1][1]), .Y(start_1[1]));
+  AO22x1_ASAP7_75t_L start_2_1 (.A1(first[2]), .A2(bins_p[2][1]), .B1(first_n[2]), .B2(rate_p[2][1]), .Y(start_1[2]));
+  AO22x1_ASAP7_75t_L start_0_2 (.A1(first[0]), .A2(bins_n[0][2]), .B1(first_n[0]), .B2(rate_n[0][2]), .Y(start_2_n[0]));
+  AO22x1_ASAP7_75t_L start_1_2 (.A1(first[1]), .A2(bins_n[1][2]), .B1(first_n[1]), .B2(rate_n[1][2]), .Y(start_2_n[1]));
+  AO22x1_ASAP7_75t_L start_2_2 (.A1(first[2]), .A2(bins_n[2][2]), .B1(first_n[2]), .B2(rate_n[2][2]), .Y(start_2_n[2]));
 
 endmodule

@@ -35,6 +35,11 @@ bins_d[1]	flop	g_lane[0].u_lane.round_bins[1]
 bins_n[1]	flop	g_lane[0].u_lane.round_bins[1]
 bins_d[2]	flop	g_lane[0].u_lane.round_bins[2]
 bins_n[2]	flop	g_lane[0].u_lane.round_bins[2]
+rate_p[0]	net	_134131_/A
+rate_p[2]	net	_134021_/B
+rate_p[3]	net	_134023_/B
+rate_p[4]	net	_134092_/B
+rate_p[5]	net	_134096_/B
 first_n[0]	net	g_lane[0].u_lane.stage_first[7]$_DFF_P_/QN
 rate_n[0]	net	g_lane[0].u_lane.rate[0]$_DFFE_PP_/QN
 rate_n[1]	net	g_lane[0].u_lane.rate[1]$_DFFE_PP_/QN
