@@ -15,16 +15,19 @@ export PNR_SHIFT_SDC := $(abspath $(PNR_SHIFT_SDC))
 export PNR_RTL := $(abspath $(PNR_RTL))
 export PNR_THREADS PNR_SETTINGS PNR_PIN_REFERENCE
 
-# What each stage reads besides its script and the database of the stage before
-PNR_INPUTS_floorplan := $(PNR_NETLIST) $(PNR_SDC) $(CONSTRAINT_FILES) $(PNR_PIN_REFERENCE)
-PNR_INPUTS_grid := $(CONSTRAINT_FILES)
-PNR_INPUTS_scan := $(PNR_RTL) $(CONSTRAINT_FILES) flow/spares.tcl
-PNR_INPUTS_place := $(CONSTRAINT_FILES)
+# What each stage reads besides its script and the database of the stage before. Every stage
+# reads the layout's constraints of both modes again.
+PNR_CONSTRAINTS = $(PNR_SDC) $(PNR_SHIFT_SDC) $(CONSTRAINT_FILES)
+PNR_INPUTS_floorplan := $(PNR_NETLIST) $(PNR_CONSTRAINTS) $(PNR_PIN_REFERENCE)
+PNR_INPUTS_grid := $(PNR_CONSTRAINTS)
+PNR_INPUTS_scan := $(PNR_RTL) $(PNR_CONSTRAINTS) flow/spares.tcl
+PNR_INPUTS_place := $(PNR_CONSTRAINTS)
 PNR_BEFORE_grid := floorplan
 PNR_BEFORE_scan := grid
 PNR_BEFORE_place := scan
-PNR_INPUTS_cts := $(CONSTRAINT_FILES) flow/clock_slew.tcl
-PNR_INPUTS_route := $(CONSTRAINT_FILES) flow/clock_slew.tcl
+PNR_INPUTS_cts := $(PNR_CONSTRAINTS) flow/clock_slew.tcl
+PNR_INPUTS_route := $(PNR_CONSTRAINTS) flow/clock_slew.tcl
+PNR_INPUTS_finish := $(PNR_CONSTRAINTS)
 PNR_BEFORE_cts := place
 PNR_BEFORE_route := cts
 PNR_BEFORE_finish := route
