@@ -68,19 +68,19 @@ ccp_d,wire_length_um,680704
 ccp_e0,bench_cycles_per_block,1492
 ccp_e0,bench_cycles_per_ctu,7474
 ccp_e0,bench_latency_4x4,75
-ccp_e0,cell_area_um2,17015.6
+ccp_e0,cell_area_um2,17084.3
 ccp_e0,core_area_um2,40236.8
 ccp_e0,die_area_um2,42024.6
 ccp_e0,excepted_endpoints,412
 ccp_e0,exceptions,13
-ccp_e0,hold_slack_ns,0.00511
+ccp_e0,hold_slack_ns,0.006457
 ccp_e0,max_delays_ns,1
 ccp_e0,period_ns,1
-ccp_e0,power_mw,84.0611
-ccp_e0,setup_slack_ns,0.018055
+ccp_e0,power_mw,84.1235
+ccp_e0,setup_slack_ns,0.019451
 ccp_e0,synth_cells,97621
-ccp_e0,timed_endpoints,77905
-ccp_e0,wire_length_um,692155
+ccp_e0,timed_endpoints,78133
+ccp_e0,wire_length_um,683512
 ccp_e1,bench_cycles_per_block,1492
 ccp_e1,bench_cycles_per_ctu,7474
 ccp_e1,bench_latency_4x4,75

@@ -6,10 +6,12 @@ CONFIG_E0 := signoff/ccp_e0.toml
 E0_SETTINGS := eco/d/settings.tcl eco/e0/settings.tcl
 
 # The layout's inputs are named in full, since the calling make exports those of the
-# A-stepping. The settings file sources the D-stepping's, so both count as stage inputs.
+# A-stepping. The settings file sources the D-stepping's, so both count as stage inputs. The
+# layout's constraints are the functional ones with slack kept for the first metal revision
+# (eco/e0/layout.sdc).
 E0_VARS = RTL_FILES="$(D_RTL)" SYN_DIR=$(D_DIR)/syn SYN_SDC=eco/func.sdc \
   CONSTRAINT_FILES="$(D_CONSTRAINTS)" PNR_DIR=$(abspath $(E0_PNR_DIR)) \
-  PNR_NETLIST=$(abspath $(D_DIR)/syn/ccp.v) PNR_SDC=$(abspath $(D_DIR)/syn/ccp.sdc) \
+  PNR_NETLIST=$(abspath $(D_DIR)/syn/ccp.v) PNR_SDC=$(abspath eco/e0/layout.sdc) \
   PNR_SHIFT_SDC=$(abspath eco/shift.sdc) PNR_RTL="$(abspath $(D_RTL))" PNR_SETTINGS=$(abspath eco/e0/settings.tcl) \
   PNR_COMMON="flow/settings.tcl flow/lib.tcl tools/layout_hooks.tcl $(E0_SETTINGS)" \
   PNR_PIN_REFERENCE=$(abspath $(ECO_C_DIR)/final.def)
