@@ -50,7 +50,8 @@ def main():
     signal = {}
     rewires = {}
     registers = {}
-    for port, kind, where in read_table(args.pins):
+    # a fourth column names the layout's pin of the same signal; the netlist takes the third
+    for port, kind, where, *_ in read_table(args.pins):
         if kind == "net":
             signal[port] = pin_net(where)
         elif kind == "rewire":

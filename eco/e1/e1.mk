@@ -54,12 +54,21 @@ e1-patch: $(E1_PATCH_DIR)/patch_cells.tsv
 E1_ECO_DIR := $(E1_DIR)/eco
 E1_ECO_VARS = PNR_DIR=$(abspath $(E1_ECO_DIR)) PNR_SETTINGS=$(abspath eco/e0/settings.tcl) \
   PNR_SDC=$(abspath $(D_DIR)/syn/ccp.sdc) ECO_SLEW_PS=60 \
-  ECO_BASE_DB=$(abspath $(E0_PNR_DIR)/final.odb) ECO_PINS=$(abspath eco/e1/patch_pins.tsv) \
+  ECO_BASE_DB=$(abspath $(E0_PNR_DIR)/final.odb) ECO_PINS=$(abspath $(E1_PINS)) \
   ECO_CELLS=$(abspath $(E1_PATCH_DIR)/patch_cells.tsv)
 
-$(E1_ECO_DIR)/patched.stamp: $(E0_PNR_DIR)/final.odb $(E1_PATCH_DIR)/patch_cells.tsv FORCE
+# Each tapped signal is the same in the synthesized netlist and in the base's layout, and each
+# tap that the table leaves to the layout is resolved there.
+E1_TAP_CHECK = python3 scripts/tap_check.py --synth $(D_DIR)/syn/$(TOP).v --layout $(E0_PNR_DIR)/final.v
+E1_PINS := $(E1_ECO_DIR)/pins.tsv
+
+$(E1_PINS): eco/e1/patch_pins.tsv scripts/tap_check.py $(E0_PNR_DIR)/final.v $(D_DIR)/syn/$(TOP).v
 	@mkdir -p $(@D)
-	@sha256sum flow/eco_e1.tcl $(PNR_COMMON) $(E0_SETTINGS) eco/e1/patch_pins.tsv $(E1_PATCH_DIR)/patch_cells.tsv $< > $@.new
+	$(E1_TAP_CHECK) --pins eco/e1/patch_pins.tsv --resolved $@.new && mv $@.new $@
+
+$(E1_ECO_DIR)/patched.stamp: $(E0_PNR_DIR)/final.odb $(E1_PATCH_DIR)/patch_cells.tsv $(E1_PINS) FORCE
+	@mkdir -p $(@D)
+	@sha256sum flow/eco_e1.tcl $(PNR_COMMON) $(E0_SETTINGS) $(E1_PINS) $(E1_PATCH_DIR)/patch_cells.tsv $< > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(E1_ECO_DIR)/patched.def: $(E1_ECO_DIR)/patched.stamp
@@ -70,7 +79,15 @@ $(E1_ECO_DIR)/patched.def: $(E1_ECO_DIR)/patched.stamp
 
 e1-connect: $(E1_ECO_DIR)/patched.def
 
-.PHONY: e1-patch e1-connect
+# The tap check must fail on the resolved table with the two polarities of one lane's
+# first-beat flag swapped in the layout.
+e1-tap-check-faults: $(E1_PINS)
+	@mkdir -p build/checks/e1_taps
+	@python3 tests/cases/tap_swapped/make_case.py $(E1_PINS) build/checks/e1_taps/swapped.tsv
+	@$(E1_TAP_CHECK) --pins build/checks/e1_taps/swapped.tsv > build/checks/e1_taps/swapped.out; status=$$?; \
+	  cat build/checks/e1_taps/swapped.out; test $$status -ne 0 && grep -q "FAIL, 2 of" build/checks/e1_taps/swapped.out
+
+.PHONY: e1-patch e1-connect e1-tap-check-faults
 
 # The revision's netlist: the D-stepping's synthesized netlist with the patch applied at the
 # netlist level, each new register a flip-flop of its own. It is the reference of the final
@@ -137,6 +154,7 @@ e1-paths: e1-final
 
 # the project's own checks on the revision's final layout
 own-checks-e1: e1-final $(E1_ECO_DIR)/final.v
+	$(MAKE) e1-tap-check-faults
 	$(MAKE) e1-layers
 	python3 scripts/check_layout.py $(E1_ECO_DIR)/final.def --override eco/e0/settings.tcl --checks chains,spares
 	scripts/xreset_sim --netlist $(E1_ECO_DIR)/final.v

@@ -30,16 +30,19 @@ module ccp_e1_patch (
   output logic queue_coded_1_d,
   input  logic queue_coded_1_n,
   input  logic drain_first,
+  input  logic drain_first_n,
   input  logic queue_drain_n,
   output logic beat_coded_d,
   input  logic beat_coded_n,
 
   // lanes: bins taken with the round settings, and the rate's start
   input  logic [2:0]      lane_take,
-  input  logic [2:0][3:0] widx_n,
+  input  logic [2:0]      take_n,
+  input  logic [2:0][3:0] widx,
   output logic [2:0][2:0] bins_d,
   input  logic [2:0][2:0] bins_n,
   input  logic [2:0]      first_n,
+  input  logic [2:0]      first_p,
   input  logic [2:0][2:0] rate_n,
   input  logic [2:0][1:0] rate_p,
   output logic [2:0]      start_0,
@@ -58,26 +61,38 @@ module ccp_e1_patch (
   // coefficient select
   assign queue_coded_0_d = queue_write_0 ? ~round_coded_n : ~queue_coded_0_n;
   assign queue_coded_1_d = queue_write_1 ? ~round_coded_n : ~queue_coded_1_n;
-  assign beat_coded_d = drain_first ? (queue_drain_n ? ~queue_coded_0_n : ~queue_coded_1_n) : ~beat_coded_n;
+  // The drain's first beat arrives late in the cycle, so it selects at the last gate, with both
+  // of its polarities taken from the base: Y = drain_first ? ~queued_n : ~beat_coded_n.
+  logic queued_n;
+
+  assign queued_n = queue_drain_n ? queue_coded_0_n : queue_coded_1_n;
+  OAI22xp5_ASAP7_75t_L beat_mux (.A1(drain_first_n), .A2(queued_n), .B1(drain_first), .B2(beat_coded_n), .Y(beat_coded_d));
 
   // lanes
   logic [2:0][2:0] lane_bins;
   logic [2:0]      first;
 
   for (genvar lane = 0; lane < 3; lane++) begin : g_lane
-    logic [3:0] widx;
-    logic       pair;
+    logic pair;
 
-    assign widx = ~widx_n[lane];
-    assign pair = widx[1] ^ widx[2];
-    assign lane_bins[lane][0] = ~beat_coded_n & (~widx[1] | widx[0]);
-    assign lane_bins[lane][1] = ~beat_coded_n & widx[0] & pair;
-    assign lane_bins[lane][2] = ~beat_coded_n & ~(pair & (widx[0] | widx[2]));
+    assign pair = widx[lane][1] ^ widx[lane][2];
+    assign lane_bins[lane][0] = ~beat_coded_n & (~widx[lane][1] | widx[lane][0]);
+    assign lane_bins[lane][1] = ~beat_coded_n & widx[lane][0] & pair;
+    assign lane_bins[lane][2] = ~beat_coded_n & ~(pair & (widx[lane][0] | widx[lane][2]));
+    // The lane's take arrives late in the cycle, so it selects at the last gate, with both of
+    // its polarities taken from the base: Y = take ? lane_bins : ~bins_n.
     for (genvar bit_index = 0; bit_index < 3; bit_index++) begin : g_bit
-      assign bins_d[lane][bit_index] = lane_take[lane] ? lane_bins[lane][bit_index] : ~bins_n[lane][bit_index];
+      logic bins_new_n;
+
+      assign bins_new_n = ~lane_bins[lane][bit_index];
+      OAI22xp5_ASAP7_75t_L bins_mux (.A1(take_n[lane]), .A2(bins_new_n), .B1(lane_take[lane]), .B2(bins_n[lane][bit_index]),
+                                     .Y(bins_d[lane][bit_index]));
     end
-    assign first[lane] = ~first_n[lane];
   end
+
+  // The start muxes select with the first-beat flag in both polarities, both taken from the
+  // flag's buffer tree in the base.
+  assign first = first_p;
 
   // The rate's start sits on the Rice loop and drives an adder input, so each is the cluster's
   // AO22x1, the strongest mux among the spares, in the polarity that its pin takes.

@@ -1,4 +1,4 @@
-# port	kind	pin or register
+# port	kind	pin or register	for a net: the pin of the same signal in the base's layout, or auto (scripts/tap_check.py)
 fit_d	net	u_fit.w_cb[3]$_DFFE_PP_/D
 rule_valid_n	net	u_fit.rule_valid$_DFF_P_/QN
 luma_zero	net	_118824_/Y
@@ -21,14 +21,16 @@ queue_coded_0_d	flop	u_select.queue_coded[0]
 queue_coded_0_n	flop	u_select.queue_coded[0]
 queue_coded_1_d	flop	u_select.queue_coded[1]
 queue_coded_1_n	flop	u_select.queue_coded[1]
-drain_first	net	_133831_/Y
+drain_first	net	_133831_/Y	auto
+drain_first_n	net	_133831_/A	auto
 queue_drain_n	net	u_select.queue_drain[0]$_DFF_P_/QN
 beat_coded_d	flop	u_select.beat_coded
 beat_coded_n	flop	u_select.beat_coded
 lane_take[0]	net	_132963_/B2
-widx_n[0]	net	u_select.beat_lanes[10]$_DFFE_PP_/QN
-widx_n[1]	net	u_select.beat_lanes[11]$_DFFE_PP_/QN
-widx_n[2]	net	u_select.beat_lanes[12]$_DFFE_PP_/QN
+take_n[0]	net	_132961_/A
+widx[0]	net	_111182_/Y	auto
+widx[1]	net	_111183_/Y	auto
+widx[2]	net	_111184_/Y	auto
 bins_d[0]	flop	g_lane[0].u_lane.round_bins[0]
 bins_n[0]	flop	g_lane[0].u_lane.round_bins[0]
 bins_d[1]	flop	g_lane[0].u_lane.round_bins[1]
@@ -40,35 +42,40 @@ rate_p[2]	net	_134021_/B
 rate_p[3]	net	_134023_/B
 rate_p[4]	net	_134092_/B
 rate_p[5]	net	_134096_/B
-first_n[0]	net	g_lane[0].u_lane.stage_first[7]$_DFF_P_/QN
+first_n[0]	net	g_lane[0].u_lane.stage_first[7]$_DFF_P_/QN	auto
+first_p[0]	net	_113043_/Y	auto
 rate_n[0]	net	g_lane[0].u_lane.rate[0]$_DFFE_PP_/QN
 rate_n[1]	net	g_lane[0].u_lane.rate[1]$_DFFE_PP_/QN
 rate_n[2]	net	g_lane[0].u_lane.rate[2]$_DFFE_PP_/QN
 lane_take[1]	net	_132956_/B2
-widx_n[4]	net	u_select.beat_lanes[26]$_DFFE_PP_/QN
-widx_n[5]	net	u_select.beat_lanes[27]$_DFFE_PP_/QN
-widx_n[6]	net	u_select.beat_lanes[28]$_DFFE_PP_/QN
+take_n[1]	net	_132955_/A
+widx[4]	net	_111186_/Y	auto
+widx[5]	net	_111187_/Y	auto
+widx[6]	net	_111188_/Y	auto
 bins_d[3]	flop	g_lane[1].u_lane.round_bins[0]
 bins_n[3]	flop	g_lane[1].u_lane.round_bins[0]
 bins_d[4]	flop	g_lane[1].u_lane.round_bins[1]
 bins_n[4]	flop	g_lane[1].u_lane.round_bins[1]
 bins_d[5]	flop	g_lane[1].u_lane.round_bins[2]
 bins_n[5]	flop	g_lane[1].u_lane.round_bins[2]
-first_n[1]	net	g_lane[1].u_lane.stage_first[7]$_DFF_P_/QN
+first_n[1]	net	g_lane[1].u_lane.stage_first[7]$_DFF_P_/QN	auto
+first_p[1]	net	_113042_/Y	auto
 rate_n[3]	net	g_lane[1].u_lane.rate[0]$_DFFE_PP_/QN
 rate_n[4]	net	g_lane[1].u_lane.rate[1]$_DFFE_PP_/QN
 rate_n[5]	net	g_lane[1].u_lane.rate[2]$_DFFE_PP_/QN
 lane_take[2]	net	_132950_/B2
-widx_n[8]	net	u_select.beat_lanes[42]$_DFFE_PP_/QN
-widx_n[9]	net	u_select.beat_lanes[43]$_DFFE_PP_/QN
-widx_n[10]	net	u_select.beat_lanes[44]$_DFFE_PP_/QN
+take_n[2]	net	_132949_/A
+widx[8]	net	_111190_/Y	auto
+widx[9]	net	_111191_/Y	auto
+widx[10]	net	_111192_/Y	auto
 bins_d[6]	flop	g_lane[2].u_lane.round_bins[0]
 bins_n[6]	flop	g_lane[2].u_lane.round_bins[0]
 bins_d[7]	flop	g_lane[2].u_lane.round_bins[1]
 bins_n[7]	flop	g_lane[2].u_lane.round_bins[1]
 bins_d[8]	flop	g_lane[2].u_lane.round_bins[2]
 bins_n[8]	flop	g_lane[2].u_lane.round_bins[2]
-first_n[2]	net	g_lane[2].u_lane.stage_first[7]$_DFF_P_/QN
+first_n[2]	net	g_lane[2].u_lane.stage_first[7]$_DFF_P_/QN	auto
+first_p[2]	net	_113041_/Y	auto
 rate_n[6]	net	g_lane[2].u_lane.rate[0]$_DFFE_PP_/QN
 rate_n[7]	net	g_lane[2].u_lane.rate[1]$_DFFE_PP_/QN
 rate_n[8]	net	g_lane[2].u_lane.rate[2]$_DFFE_PP_/QN
