@@ -40,11 +40,12 @@ proc centre {inst} {
 
 # patch tables
 set ports [dict create]
-# A net's tap may name a fourth column: the pin of the same signal in the base's layout, where
-# the layout's buffering moved the synthesized netlist's net to another one.
+# A row may name a fourth column: the pin of the same signal in the base's layout, where the
+# layout's buffering moved the synthesized netlist's net to another one or its repair swapped a
+# gate's inputs (scripts/tap_check.py fills it in).
 foreach row [read_table $::env(ECO_PINS)] {
   lassign $row port kind where layout_pin
-  if {$kind eq "net" && $layout_pin ne ""} {
+  if {$layout_pin ne "" && $layout_pin ne "auto"} {
     set where $layout_pin
   }
   dict lappend ports $port [list $kind $where]

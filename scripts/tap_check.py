@@ -6,7 +6,9 @@ buffering moved the signal, a pin of the layout. The layout's repair reuses inve
 buffers of the synthesized netlist in new trees, so a pin's net may carry the other polarity
 there. For each tap, the net at the pin is traced back through inverters and buffers to the
 first other driver in both netlists; the tap holds if both reach the same driver pin with the
-same number of inversions modulo two.
+same number of inversions modulo two. A pin that the revision moves to a new net must carry
+the same signal in both netlists; where the layout's repair swapped a gate's inputs, the pin of
+that gate that carries it is moved instead.
 
 A layout pin given as "auto", or a pin of the synthesized netlist that the layout no longer
 has, is resolved: of the layout's nets that carry the signal (the driver's net and those behind
@@ -136,6 +138,24 @@ def main():
         if len(fields) < 3:
             fail(f"unparsed row: {line.strip()}")
         port, kind, where = fields[:3]
+        if kind in ("rewire", "high"):
+            # a moved pin must carry the same signal in the layout, where the layout's repair may
+            # have swapped the inputs of a gate; the pin that carries it is taken instead
+            synth_root = root(synth, where)
+            instance, pin = where.rsplit("/", 1)
+            layout_pin = None
+            if synth_root is not None and instance in layout[0]:
+                same = [other for other in [pin] + sorted(layout[0][instance][1]) if other not in OUTPUTS
+                        and root(layout, f"{instance}/{other}") == synth_root]
+                layout_pin = f"{instance}/{same[0]}" if same else None
+            if layout_pin is None:
+                bad.append(f"{port}: {where} carries no pin's signal of the synthesized netlist in the layout")
+                layout_pin = where
+            elif layout_pin != where:
+                print(f"tap_check: {port} moves {layout_pin} in the layout, where {where} carries another signal")
+            rows.append("\t".join([port, kind, where, layout_pin]))
+            checked += 1
+            continue
         if kind != "net":
             rows.append("\t".join(fields))
             continue
@@ -165,7 +185,7 @@ def main():
     if args.resolved:
         with open(args.resolved, "w") as out:
             out.write("".join(row + "\n" for row in rows))
-    print(f"tap_check: PASS, {checked} taps reach the same driver with the same polarity")
+    print(f"tap_check: PASS, {checked} taps and moved pins reach the same driver with the same polarity")
     return 0
 
 
