@@ -163,7 +163,7 @@ The D-stepping's plan was read against the requirements and the rest of the plan
 Spare cells and a metal-only change: the E-stepping
 ---------------------------------------------------
 
-The E-stepping's plan was read against the requirements and the rest of the plan. The bin counts of the syntax elements (1, 3, 4, 5 and 5 for v = 0 and abs(v) = 1, 2, 4 and 8), the cluster count (about 69 at a 20 um pitch over 27,650 um2) and the rise of utilization were worked again. Five cases failed.
+The E-stepping's plan was read against the requirements and the rest of the plan. The bin counts of the syntax elements (1, 3, 4, 5 and 5 for v = 0 and abs(v) = 1, 2, 4 and 8), the cluster count (about 69 at a 20 um pitch over 27,650 um2) and the rise of utilization were worked again. Five cases failed; two more (29 and 30) were found by the first metal revision.
 
 .. list-table::
    :header-rows: 1
@@ -183,7 +183,7 @@ The E-stepping's plan was read against the requirements and the rest of the plan
      - Spare flip-flops with their clock pin tied low cannot be used without changing the clock tree, which the metal revision holds, and 60 to 70 flip-flops off the chains break the scan rule. A dont_touch flip-flop also stops the tree builder.
      - serious
      - Each spare flip-flop joins the free clk net before the tree and the chains before the stitch, with D tied low; only the spare gates are dont_touch.
-     - scan shift through all 16 chains with the 76 spare flip-flops on the base and the metal revision, and the clock_tree item of the metal revision's frozen check (runs r22 and r23)
+     - scan shift through all 16 chains with the 152 spare flip-flops on the base and the metal revision, and the clock_tree item of the metal revision's frozen check (runs r22 and r23)
    * - 26
      - Rerouting each changed net whole rips its segments on M5 to M7, so those layers differ from the base and the frozen check fails.
      - serious
@@ -197,6 +197,16 @@ The E-stepping's plan was read against the requirements and the rest of the plan
    * - 28
      - Seven levels run as the five-level release ran, with nothing beside the sign-off runs, take about 6 h 31 min, past the six hours in which a release run must land.
      - minor
-     - make signoff runs three chains side by side: the builds, the sign-off runs one at a time (18.1 GB at the peak, run r22) as each level is built, and the own checks and proofs once all are built. Each job's wall time and peak memory go to build/signoff/jobs.log.
+     - make signoff runs three chains side by side: the builds, the sign-off runs one at a time (16.4 GB at the peak, run r22) as each level is built, and the own checks and proofs once all are built. Each job's wall time and peak memory go to build/signoff/jobs.log.
      - the wall time of release 1.4's run of make signoff, with its parts (not yet run)
+   * - 29
+     - The plan's cluster (two buffers, one flip-flop and one AO22, every gate of half strength or less) cannot carry a change of about seventy gates: the first metal revision needed 66 buffers round the lanes and the coefficient select, and without them its nets read up to 246.6 ps against the 100 ps limit.
+     - serious
+     - Found by the first metal revision, not by the reading. Each cluster holds six buffers, two flip-flops and two AO22 (22 cells, 1.0% of the cell area), and the revision buffers its slow nets from the spares, with AO22 wired as buffers where the buffers run out.
+     - the electrical check of the metal revision's sign-off (runs r22 and r23)
+   * - 30
+     - A base laid out without regard to the change leaves the changed paths with whatever slack its optimizer stopped at: one layout of the same netlist kept +76 ps on the lanes' rate loop, another +17 ps, less than the start mux takes.
+     - serious
+     - Found by the metal revision. The base's layout holds the paths into the lanes' rate registers and the fit's weight bit 3 to 60 ps inside the functional requirement (eco/e0/layout.sdc, a layout constraint only).
+     - the changed paths' setup on the base and the revision (make e1-paths) and the slack check of both sign-offs (runs r22 and r23)
 

@@ -58,10 +58,10 @@ Test
 
 Sixteen scan chains run from scan_in[i] to scan_out[i], fifteen on clk and one on rclk. The chains invert; their lengths and polarities are in build/pnr/scan_chains.txt. In test, test_mode bypasses the reset synchronizers, and scan_en enables every clock gate, the D-stepping's SRAM clock gates included.
 
-The E-stepping's base adds 76 spare flip-flops to the chains (chains of 79 to 1,005 flip-flops), which its scan_chains.txt lists. Their D inputs are tied low in the base, so they shift like any other stage; the metal revision uses 15 of them as registers, and the chains stay as they are.
+The E-stepping's base adds 152 spare flip-flops to the chains (chains of 79 to 1,010 flip-flops), which its scan_chains.txt lists. Their D inputs are tied low in the base, so they shift like any other stage; the metal revision uses 15 of them as registers, and the chains stay as they are.
 
 Spare cells
 -----------
 
-The E-stepping's base holds 76 clusters of spare cells for later fixes in the metal masks. Each cluster has two INVx2, two BUFx2, two NAND2xp5, two NOR2xp33, an AOI22xp5, an OAI22xp5, an AO22x1, an XOR2xp5, an HB1xp67, a scan flip-flop SDFHx1 on the free clk tree and on a scan chain, and a tie-high and a tie-low cell that hold every spare gate input. The spare table (spares.tsv: name, master, place) goes with the base's and the metal revision's hand-off views, and the metal revision's spare_use.tsv gives the spares that it took and the function of each. A spare is named ``spare_<column>_<row>_<kind><n>``. The metal revision took 79 spares in 21 clusters, so 55 clusters remain untouched.
+The E-stepping's base holds 76 clusters of spare cells for later fixes in the metal masks. Each cluster has two INVx2, six BUFx2, two NAND2xp5, two NOR2xp33, an AOI22xp5, an OAI22xp5, two AO22x1, an XOR2xp5, an HB1xp67, two scan flip-flops SDFHx1 on the free clk tree and on the scan chains, and a tie-high and a tie-low cell that hold every spare gate input (22 cells; the plan's 16 gained four buffers, a flip-flop and an AO22 after the first metal revision, run r22). The spare table (spares.tsv: name, master, place) goes with the base's and the metal revision's hand-off views, and the metal revision's spare_use.tsv gives the spares that it took and the function of each. A spare is named ``spare_<column>_<row>_<kind><n>``. The base's layout kept 60 ps of slack on the paths into the lanes' rate registers and the fit's Cb weight bit 3 for the metal revision (eco/e0/layout.sdc); sign-off times it with the functional constraints alone. The metal revision took 149 spares (68 gates, 15 flip-flops and 66 buffers, 7 of them AO22 in a buffer's place) in 20 clusters, so 56 clusters remain untouched.
 

@@ -244,5 +244,5 @@ The 1.1 GHz speed grade runs the same RTL as the C-stepping at a clk period of 0
 
 The D-stepping has the C-stepping's function and limits at 1.0 GHz, with one goal more: power on the sustained 32x32 workload of at most 94 mW, counted as the C-stepping's 111 mW is counted. It is the C-stepping's RTL with the SRAM clock gates, synthesized and laid out anew with the same scripts on the same die, pins, pin order, macro placement and power grid. The tree and routing stages hold clock nets to 80 ps by our estimate, because our extraction read a long clock net 14% below sign-off on the speed grade (run r17). Its cycle figures are the C-stepping's.
 
-The E-stepping keeps the D-stepping's function and limits at 1.0 GHz and adds spare cells for changes in the metal masks alone. Its base, ``ccp_e0``, is the D-stepping's synthesized netlist laid out anew with the same scripts on the same die, pins, pin order, macro placement and power grid, with a cluster of 16 spare cells (two INVx2, two BUFx2, two NAND2xp5, two NOR2xp33, AOI22xp5, OAI22xp5, AO22x1, XOR2xp5, HB1xp67, a scan flip-flop SDFHx1 and a tie-high and tie-low cell, all LVT) on a grid of about 20 um over the placeable area, in the band, the channels and the row ends. The 76 clusters add 1,216 cells and 110 um2 of cell area (0.6% of it), and every standard cell stands within 15 um of one. Spare gates have their inputs on the cluster's tie cells and are kept from repair; each spare flip-flop is clocked from the free clk tree and stitched into a scan chain with D tied low, so that a fix rewires only D and QN. The spare table (name, master, place) goes with the hand-off views. The metal revision ``ccp_e1`` makes the E1 change of the rate above by rewiring spare cells of the base's routed layout, and keeps the base's cells, places, sizes, clock tree and every layer from M5 up. Its cycle figures are the D-stepping's.
+The E-stepping keeps the D-stepping's function and limits at 1.0 GHz and adds spare cells for changes in the metal masks alone. Its base, ``ccp_e0``, is the D-stepping's synthesized netlist laid out anew with the same scripts on the same die, pins, pin order, macro placement and power grid, with a cluster of 22 spare cells (two INVx2, six BUFx2, two NAND2xp5, two NOR2xp33, AOI22xp5, OAI22xp5, two AO22x1, XOR2xp5, HB1xp67, two scan flip-flops SDFHx1 and a tie-high and tie-low cell, all LVT) on a grid of about 20 um over the placeable area, in the band, the channels and the row ends. The plan's cluster held 16 cells; its buffers, flip-flop and AO22 ran out round the lanes in the first metal revision, so each gained more (run r22). The 76 clusters add 1,672 cells and 170 um2 of cell area (1.0% of it), and every standard cell stands within 15 um of one. The base's layout keeps 60 ps of slack on the paths into the lanes' rate registers and the fit's Cb weight bit 3, where the metal revision adds spare gates; this is a layout constraint only, and sign-off times the base with the functional constraints. Spare gates have their inputs on the cluster's tie cells and are kept from repair; each spare flip-flop is clocked from the free clk tree and stitched into a scan chain with D tied low, so that a fix rewires only D and QN. The spare table (name, master, place) goes with the hand-off views. The metal revision ``ccp_e1`` makes the E1 change of the rate above by rewiring spare cells of the base's routed layout, and keeps the base's cells, places, sizes, clock tree and every layer from M5 up. Its cycle figures are the D-stepping's.
 

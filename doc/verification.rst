@@ -110,16 +110,16 @@ The D-stepping is the C-stepping's patched copy with eco/d/rtl.patch, which give
 E-stepping
 ----------
 
-The base ``ccp_e0`` is the D-stepping's synthesized netlist laid out anew with spare cells, so its function, bench and proofs are the D-stepping's, and the sign-off command's equiv and rtl checks compare its layout with that netlist and that RTL. ``make own-checks-e0`` adds one figure to the floorplan check, the largest distance from a standard cell to its nearest spare cluster (at most 15 um), and ``make e0-spare-check-faults`` shows it failing on the base with its middle cluster taken out and on the D-stepping's layout, which has no spares. The scan shift covers all 16 chains with the 76 spare flip-flops on them, and the layout figures count the spare hold cells apart from those that hold repair inserted.
+The base ``ccp_e0`` is the D-stepping's synthesized netlist laid out anew with spare cells, so its function, bench and proofs are the D-stepping's, and the sign-off command's equiv and rtl checks compare its layout with that netlist and that RTL. ``make own-checks-e0`` adds one figure to the floorplan check, the largest distance from a standard cell to its nearest spare cluster (at most 15 um), and ``make e0-spare-check-faults`` shows it failing on the base with its middle cluster taken out and on the D-stepping's layout, which has no spares. The scan shift covers all 16 chains with the 152 spare flip-flops on them, and the layout figures count the spare hold cells apart from those that hold repair inserted.
 
 The metal revision ``ccp_e1`` has its own copy of the sources (``make e1-sources``): the D-stepping's RTL and the C-stepping's bench and model, each with its patch in eco/e1/. The model counts the syntax bins, and its unit tests (``make e1-model-test``, in CI) cover each scale value's bin count, blocks with CCP_OFF or no luma energy, and a block whose winning weight the bins change, each with a wrong expectation beside it that must fail. Three bench runs are added, each at the end of an existing run because the sign-off command takes twelve runs at most: ``syntax_bins`` after sizes (21 blocks whose winning weight the bins change, and 18 blocks in which each scale value wins on Cb and on Cr), ``zero_luma`` after extremes (blocks with no luma energy among normal ones, also with NEIGHBOURS_OFF and CCP_OFF) and ``ccp_off_rounds`` after latency. The last sends a 32 x 32 block of three rounds 224 times and toggles CCP_OFF at a delay swept in steps of 8 cycles from before its first round to past its decision. Every word must be the word of the old or of the new setting, never the mixed word that a unit taking the live register per round would give, the outcomes must follow the delays in order, and both must occur. ``make e1-bench`` runs the sign-off command's design and bench checks on the copy in CI. The patched bench fails on the D-stepping's RTL, and ``ccp_off_rounds`` fails on a copy that takes the live CCP_OFF for the bins (the mixed word).
 
-The revision's netlist (``make e1-netlist``) is the D-stepping's synthesized netlist with the patch applied at the netlist level, the same patch that the layout places on spares. ``make e1-equiv`` proves it equal to the patched RTL with the equivalence tool, with the synthesis stages of the D-stepping and of the patched RTL as hints (EQUIVALENT, 1,213 compare points, run r23), and the sign-off command's equiv check proves the routed revision equal to it. The gate-level runs of the command's gatesim check run the bench on the routed revision. ``make own-checks-e1`` compares the base's and the revision's layouts layer by layer (only M1 to M4 and V1 to V3 may differ), runs the floorplan check's chain and spare items, the reset and scan-shift simulations, the layout figures, the setup and hold of the changed paths on both layouts (``make e1-paths``) and the clock figures. The sign-off's [frozen] table holds ports, pins, pin order, outline, base layers, clock tree and M5 to M9 with V4 to V9 to the base's routed layout.
+The revision's netlist (``make e1-netlist``) is the D-stepping's synthesized netlist with the patch applied at the netlist level, the same patch that the layout places on spares. ``make e1-equiv`` proves it equal to the patched RTL with the equivalence tool, with the synthesis stages of the D-stepping and of the patched RTL as hints (EQUIVALENT, run r23), and the sign-off command's equiv check proves the routed revision equal to it. The gate-level runs of the command's gatesim check run the bench on the routed revision. Before any connection is made, scripts/tap_check.py traces every signal that the revision taps and every pin that it moves back through inverters and buffers to the first other driver, in the synthesized netlist and in the base's layout, and requires the same driver and polarity: the layout's repair reuses the synthesized netlist's inverters in new trees and swaps gate inputs, so a name of the synthesized netlist may carry another signal in the layout. A tap marked auto takes the layout's net of that signal nearest its driver with a driver of at least twice unit strength, and a moved pin whose gate had its inputs swapped is moved on the pin that carries the signal. ``make e1-tap-check-faults`` shows the check failing on a table with one lane's first-beat taps swapped in polarity and on a moved pin that names a gate's output. ``make own-checks-e1`` runs it, compares the base's and the revision's layouts layer by layer (only M1 to M4 and V1 to V3 may differ), runs the floorplan check's chain and spare items, the reset and scan-shift simulations, the layout figures, the setup and hold of the changed paths on both layouts (``make e1-paths``) and the clock figures. The sign-off's [frozen] table holds ports, pins, pin order, outline, base layers, clock tree and M5 to M9 with V4 to V9 to the base's routed layout.
 
 Not covered
 -----------
 
-* The sign-off command's rtl check, which compares the synthesized netlist with the RTL, proves every output, clock, reset and macro input, but leaves the next states of the lanes' lambda products to 64 random runs of 20,000 cycles: 1,546 of 46,399 compare points in the A- and B-steppings, 1,549 of 46,402 in the C-stepping (runs r11 and r14), 1,550 of 46,405 in the speed grade (run r17), and 1,547 of 46,416 in the D-stepping (run r20), and as many in the E-stepping's levels. Those points are proved another way for each revision. For the A- and B-steppings, ``make equiv`` proves build/syn/ccp.v equal to the RTL with the equivalence tool (CI, every landing), and the command's equiv check proves each routed layout equal to that netlist. For the C-stepping, ``make c-equiv`` proves build/c/netlist/ccp.v equal to the patched RTL, and the command's equiv check proves the layout equal to it. For the speed grade, ``make fast-equiv`` proves build/fast/syn/ccp.v equal to the patched RTL, and for the D-stepping ``make d-equiv`` proves build/d/syn/ccp.v equal to its RTL, and the command's equiv check proves each layout equal to its netlist. For the E-stepping's metal revision, ``make e1-equiv`` proves build/e1/netlist/ccp.v equal to the patched RTL, and the command's equiv check proves the routed revision equal to it. The last four proofs run in ``make signoff``, not in CI.
+* The sign-off command's rtl check, which compares the synthesized netlist with the RTL, proves every output, clock, reset and macro input, but leaves the next states of the lanes' lambda products to 64 random runs of 20,000 cycles: 1,546 of 46,399 compare points in the A- and B-steppings, 1,549 of 46,402 in the C-stepping (runs r11 and r14), 1,550 of 46,405 in the speed grade (run r17), and 1,547 of 46,416 in the D-stepping (run r20), and 1,545 of 46,520 in the E-stepping's base and 1,538 of 46,558 in its metal revision (runs r22 and r23). Those points are proved another way for each revision. For the A- and B-steppings, ``make equiv`` proves build/syn/ccp.v equal to the RTL with the equivalence tool (CI, every landing), and the command's equiv check proves each routed layout equal to that netlist. For the C-stepping, ``make c-equiv`` proves build/c/netlist/ccp.v equal to the patched RTL, and the command's equiv check proves the layout equal to it. For the speed grade, ``make fast-equiv`` proves build/fast/syn/ccp.v equal to the patched RTL, and for the D-stepping ``make d-equiv`` proves build/d/syn/ccp.v equal to its RTL, and the command's equiv check proves each layout equal to its netlist. For the E-stepping's metal revision, ``make e1-equiv`` proves build/e1/netlist/ccp.v equal to the patched RTL, and the command's equiv check proves the routed revision equal to it. The last four proofs run in ``make signoff``, not in CI.
 * Three mutants of the sign-off command's draw survive, within its bars (29 of 30 and 18 of 20 caught). A clock-gate enable stuck on changes only power. An inverted bit of the column engine's compute countdown takes values that its one comparison treats alike, so no output changes. The row engine's residual release one row early, at 16 x 16 and 32 x 32, only lets ready return some cycles sooner when the rings are full, which the interface leaves free.
 * The bench runs at one clock ratio with a drifting phase; the rclk side is not swept over other ratios.
 * The D-stepping's function equals the C-stepping's at the ports by the unchanged bench and its figures alone. No proof compares the two, because their macros' clock pins differ by design. The read-capture registers also differ in cycles after no read, where the D-stepping's keep the last read data and the C-stepping's macro model gives undefined data, and nothing uses those values.

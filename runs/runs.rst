@@ -204,3 +204,21 @@ One row per run that decided something; each has a record beside this file. Setu
      - 0
      - 0
      - 15,758 (A), 15,832 (B), 15,846 (C), 17,096 (speed grade), 16,995 (D)
+   * - r22 E-stepping base with spares: plan's mix, then 22 cells a cluster and slack kept for the metal revision
+     - fe8ef1c
+     - sign-off, PASS
+     - +19.5
+     - 0
+     - +6.5 at 10 ps
+     - 0
+     - 0
+     - 17,084
+   * - r23 E1 metal revision on spares, M1 to M4 only, seven rounds
+     - c489371
+     - sign-off, PASS
+     - +19.5
+     - 0
+     - +6.5 at 10 ps
+     - 0
+     - 0
+     - 17,084 (the base's cells; 0 added)

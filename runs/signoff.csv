@@ -84,19 +84,19 @@ ccp_e0,wire_length_um,683512
 ccp_e1,bench_cycles_per_block,1492
 ccp_e1,bench_cycles_per_ctu,7474
 ccp_e1,bench_latency_4x4,75
-ccp_e1,cell_area_um2,17037.5
+ccp_e1,cell_area_um2,17084.3
 ccp_e1,core_area_um2,40236.8
 ccp_e1,die_area_um2,42024.6
 ccp_e1,excepted_endpoints,412
 ccp_e1,exceptions,13
-ccp_e1,hold_slack_ns,0.005966
+ccp_e1,hold_slack_ns,0.006457
 ccp_e1,max_delays_ns,1
 ccp_e1,period_ns,1
-ccp_e1,power_mw,84.0997
-ccp_e1,setup_slack_ns,0.01927
-ccp_e1,synth_cells,97700
-ccp_e1,timed_endpoints,77935
-ccp_e1,wire_length_um,694449
+ccp_e1,power_mw,84.1331
+ccp_e1,setup_slack_ns,0.019462
+ccp_e1,synth_cells,97704
+ccp_e1,timed_endpoints,78163
+ccp_e1,wire_length_um,686072
 ccp_fast,bench_cycles_per_block,1492
 ccp_fast,bench_cycles_per_ctu,7474
 ccp_fast,bench_latency_4x4,75
