@@ -112,11 +112,13 @@ ir-estimates:
 
 # Every level from a clean checkout to GDS, then the sign-off command, in three chains side by
 # side: the builds, level after level; the sign-off runs, one at a time because a run peaks at
-# about 18 GB, each as soon as its level is built; and the own checks and proofs, which start once
-# every level is built, so that no two makes weigh the same stamps at once. The drop estimates
-# read the runs' power and come last. A failure of one part does not stop the others: each
-# writes its status, and the target fails if any failed. build/signoff/jobs.log gives each job's
-# wall time and peak memory.
+# about 18 GB, each as soon as its level is built; and the own checks, which start once every
+# level is built, so that no two makes weigh the same stamps at once. The netlist proofs come
+# after the last sign-off run, one at a time with nothing beside them: each has a wall-clock
+# budget, and beside a sign-off run the C-stepping's proof ran out of its 600 s (run r24). The
+# drop estimates read the runs' power and come last. A failure of one part does not stop the
+# others: each writes its status, and the target fails if any failed. build/signoff/jobs.log
+# gives each job's wall time and peak memory.
 SIGNOFF_STATUS := build/signoff/status
 SIGNOFF_LEVELS := a b c fast d e0 e1
 BUILD_a := finish
@@ -135,11 +137,12 @@ RUN_e0 := $(CONFIG_E0)
 RUN_e1 := $(CONFIG_E1)
 CHECKS_a := own-checks-a
 CHECKS_b := own-checks-b
-CHECKS_c := own-checks-c c-equiv
-CHECKS_fast := own-checks-fast fast-equiv
-CHECKS_d := own-checks-d d-equiv
+CHECKS_c := own-checks-c
+CHECKS_fast := own-checks-fast
+CHECKS_d := own-checks-d
 CHECKS_e0 := own-checks-e0
-CHECKS_e1 := own-checks-e1 e1-equiv
+CHECKS_e1 := own-checks-e1
+SIGNOFF_PROOFS := c-equiv fast-equiv d-equiv e1-equiv
 
 # a job: its command timed, its status and a line in the jobs log
 define job
@@ -182,10 +185,13 @@ $(eval $(call level_jobs,e1,e0))
 
 SIGNOFF_IR := ir-estimates
 
-signoff-ir: signoff-run-$(lastword $(SIGNOFF_LEVELS)) signoff-checks-$(lastword $(SIGNOFF_LEVELS))
+signoff-proofs: signoff-run-$(lastword $(SIGNOFF_LEVELS)) signoff-checks-$(lastword $(SIGNOFF_LEVELS))
+	@for proof in $(SIGNOFF_PROOFS); do $(call job,signoff-proof-$$proof,$(MAKE) $$proof); done
+
+signoff-ir: signoff-proofs
 	@$(call job,$@,$(MAKE) $(SIGNOFF_IR))
 
-SIGNOFF_JOBS := signoff-builds $(addprefix signoff-run-,$(SIGNOFF_LEVELS)) $(addprefix signoff-checks-,$(SIGNOFF_LEVELS)) signoff-ir
+SIGNOFF_JOBS := signoff-builds $(addprefix signoff-run-,$(SIGNOFF_LEVELS)) $(addprefix signoff-checks-,$(SIGNOFF_LEVELS)) signoff-proofs signoff-ir
 
 signoff:
 	rm -rf $(SIGNOFF_STATUS) build/signoff/jobs.log
@@ -195,7 +201,9 @@ signoff:
 	@failed=0; for level in $(SIGNOFF_LEVELS); do for job in build-$$level signoff-run-$$level signoff-checks-$$level; do \
 	  test "$$(cat $(SIGNOFF_STATUS)/$$job 2>/dev/null)" = pass || { echo "signoff: $$job did not pass"; failed=1; }; \
 	done; done; \
-	test "$$(cat $(SIGNOFF_STATUS)/signoff-ir 2>/dev/null)" = pass || { echo "signoff: signoff-ir did not pass"; failed=1; }; \
+	for job in $(addprefix signoff-proof-,$(SIGNOFF_PROOFS)) signoff-ir; do \
+	  test "$$(cat $(SIGNOFF_STATUS)/$$job 2>/dev/null)" = pass || { echo "signoff: $$job did not pass"; failed=1; }; \
+	done; \
 	exit $$failed
 
 .PHONY: model-test cases bench place-equiv early test handoff own-checks-a own-checks-b clock-figures ir-estimates signoff $(SIGNOFF_JOBS)

@@ -58,10 +58,10 @@ c-netlist: $(C_NETLIST)
 
 # The patched netlist proved equal to the patched RTL. Its cones come from the synthesis of the
 # patched RTL and the rest from the A-stepping's, so the A-stepping's synthesis stages are
-# the hints.
+# the hints. Its search takes about 430 s alone (run r24), so its budget is 1200 s.
 c-equiv: $(C_NETLIST) c-synth
 	$(MAKE) equiv EQUIV_NETLIST=$(C_NETLIST) RTL_FILES="$(C_RTL)" SYN_DIR=$(C_SYN_DIR) \
-	  EQUIV_STAGES=$(SYN_DIR)/stages EQUIV_DIR=build/equiv/c_netlist
+	  EQUIV_STAGES=$(SYN_DIR)/stages EQUIV_BUDGET=1200 EQUIV_DIR=build/equiv/c_netlist
 
 # the ECO on the routed B-stepping, in a folder of its own
 ECO_C_DIR ?= build/eco_c
