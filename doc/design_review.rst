@@ -197,8 +197,8 @@ The E-stepping's plan was read against the requirements and the rest of the plan
    * - 28
      - Seven levels run as the five-level release ran, with nothing beside the sign-off runs, take about 6 h 31 min, past the six hours in which a release run must land.
      - minor
-     - make signoff runs three chains side by side: the builds, the sign-off runs one at a time (16.4 GB at the peak, run r22) as each level is built, and the own checks and proofs once all are built. Each job's wall time and peak memory go to build/signoff/jobs.log.
-     - the wall time of release 1.4's run of make signoff, with its parts (not yet run)
+     - make signoff runs three chains side by side: the builds, the sign-off runs one at a time (16.4 GB at the peak, run r22) as each level is built, and the own checks once all are built. The netlist proofs follow the last sign-off run (row 31), then the drop estimates. Each job's wall time and peak memory go to build/signoff/jobs.log.
+     - the wall time of release 1.4's run of make signoff, with its parts: 5 h 22 min 51 s, of which builds 47 min, the sign-off runs 4 h 15 min and the drop estimates 62 min (run r24)
    * - 29
      - The plan's cluster (two buffers, one flip-flop and one AO22, every gate of half strength or less) cannot carry a change of about seventy gates: the first metal revision needed 66 buffers round the lanes and the coefficient select, and without them its nets read up to 246.6 ps against the 100 ps limit.
      - serious
@@ -209,4 +209,8 @@ The E-stepping's plan was read against the requirements and the rest of the plan
      - serious
      - Found by the metal revision. The base's layout holds the paths into the lanes' rate registers and the fit's weight bit 3 to 60 ps inside the functional requirement (eco/e0/layout.sdc, a layout constraint only).
      - the changed paths' setup on the base and the revision (make e1-paths) and the slack check of both sign-offs (runs r22 and r23)
-
+   * - 31
+     - A netlist proof with a wall-clock budget, run beside a sign-off run, can run out of its budget where it passes alone, and a time-out is no pass.
+     - moderate
+     - Found by the release 1.4 run, where the C-stepping's proof ended INCONCLUSIVE at its 600 s budget beside the B-stepping's sign-off run. make signoff runs the four proofs after the last sign-off run, one at a time with nothing beside them, and the C-stepping's proof, whose search took 433 s alone, has a budget of 1200 s, as the metal revision's.
+     - make c-equiv run alone in the release's checkout: EQUIVALENT in 433 s (run r24); the changed target has not been run whole

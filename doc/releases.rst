@@ -1,7 +1,7 @@
 Release history
 ===============
 
-The block ``ccp`` has been released four times. Every release was built from a clean checkout of its commit and signed off there with the release bars (``signoff run --release``). The current targets and results of the A- and B-steppings and of the E-stepping are in README.rst, Targets and results, those of the other revisions below, and every figure names the run in runs/ that made it.
+The block ``ccp`` has been released five times. Every release was built from a clean checkout of its commit and signed off there with the release bars (``signoff run --release``). The current targets and results of the A- and B-steppings and of the E-stepping are in README.rst, Targets and results, those of the other revisions below, and every figure names the run in runs/ that made it.
 
 The block is one level, with no hardened partition inside it, so there is no hierarchy to time flat. The sign-off command's timing of the block is its whole timing.
 
@@ -133,6 +133,99 @@ The D-stepping's power against the C-stepping's, by kind, from the sign-off comm
    * - total (power_mw)
      - 111.09 mW
      - 84.26 mW
+
+Release 1.4
+-----------
+
+Release 1.4 is commit ee75f7e, signed off in runs r22, r23 and r24.
+
+Release 1.4 adds the E-stepping, the D-stepping with spare cells and its first change made in the metal masks alone. The base ``ccp_e0`` is the D-stepping's synthesized netlist, unchanged, laid out anew on the released die, pins, pin order, macro placement and power grid with 76 spare clusters of 22 cells (eco/e0/, run r22). The metal revision ``ccp_e1`` counts each candidate weight's own syntax bins, log2_res_scale_abs_plus1 and res_scale_sign_flag, in its rate (doc/spec.rst, Scoring a candidate), made only by rewiring 149 spares of the base's routed database on M1 to M4 (eco/e1/, run r23). The limits of both (signoff/ccp_e0.limits.toml and signoff/ccp_e1.limits.toml) are the D-stepping's. Each level's sign-off file has a [frozen] table: the base's against the released C-stepping's layout, the revision's against the base's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - sign-off
+     - limits
+     - views (``make handoff``)
+   * - E0, base with spares
+     - ``signoff run signoff/ccp_e0.toml --release``: SIGNOFF PASS ccp_e0, 30 passed (run r24)
+     - signoff/ccp_e0.limits.toml, the D-stepping's limits; [frozen] against the C-stepping's layout: ports, pins, pin order, outline, M8 and M9
+     - build/e0/pnr/views, with the spare table spares.tsv
+   * - E1, metal revision
+     - ``signoff run signoff/ccp_e1.toml --release``: SIGNOFF PASS ccp_e1, 30 passed (run r24)
+     - signoff/ccp_e1.limits.toml, the D-stepping's limits; [frozen] against the base's layout: ports, pins, pin order, outline, base layers, clock tree, M5 to M9 and V4 to V9
+     - build/e1/eco/views, with spares.tsv and the table of spares used, spare_use.tsv
+   * - A-, B-, C- and D-steppings and the speed grade
+     - ``signoff run --release`` on each level's signoff/<level>.toml: SIGNOFF PASS (run r24)
+     - as at release 1.3
+     - as at release 1.3
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - D-stepping (run r20)
+     - E0, base with spares (run r22)
+     - E1, metal revision (run r23)
+   * - spare cells
+     - none
+     - 76 clusters of 22 cells: 1,672 cells, 169.5 um2, 1.0% of the cell area; largest distance from a standard cell to its nearest cluster 14.9 um (at most 15 um)
+     - 149 taken in 20 clusters: 68 gates, 15 flip-flops, 66 buffers (7 of them AO22x1 wired as buffers)
+   * - utilization at placement
+     - 52.5%
+     - 53.1%
+     - the base's
+   * - scan flip-flops on the 16 chains
+     - 15,072
+     - 15,224 (152 spare), chains of 79 to 1,010
+     - the base's chains; the 15 spare flip-flops taken keep their places in them
+   * - nets changed, layers changed
+     - not applicable
+     - not applicable (new layout)
+     - 235 nets (134 new, 63 gain pins, 46 lose pins) and 33 tie nets routed again; M2 to M4 and V1 to V3 only
+   * - setup, hold (func, SS and FF at 10 ps)
+     - +17.2 ps, +9.4 ps
+     - +19.5 ps, +6.5 ps
+     - +19.5 ps, +6.5 ps
+   * - changed paths' setup, by our extraction (``make e1-paths``)
+     - not applicable
+     - rate loop +102.8 ps, fit weight bit 3 +104.0 ps
+     - rate loop +67.0 ps, fit weight bit 3 +29.7 ps, head copy +159.8 ps, spare flip-flops taken +198.3 ps; hold 23 ps or more
+   * - SLVT share, hold cells' share of cell area
+     - 2.01%, 1.25%
+     - 3.73%, 1.15%
+     - 3.73%, 1.15%
+   * - static IR drop per rail
+     - 0.71%
+     - 0.89%
+     - 0.89%
+   * - power_mw (goal 94 mW)
+     - 84.26 mW
+     - 84.12 mW
+     - 84.13 mW
+
+From a clean checkout of the release commit, ``make -j2 signoff SIGNOFF_FLAGS=--release`` ran as one target in 5 h 22 min 51 s (run r24). It rebuilt all seven layouts byte-identical to the working build (E0 b9fc2b8e, E1 b8fc7c6c), passed every own check, and gave:
+
+::
+
+    SIGNOFF PASS ccp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ccp_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS ccp_c: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS ccp_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS ccp_d: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS ccp_e0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS ccp_e1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The target itself exited 2. Of its four netlist proofs, three passed in it, but the C-stepping's (``make c-equiv``) ended INCONCLUSIVE at its 600 s wall-clock budget while a sign-off run took most of the machine, and a time-out is no pass. Run again alone in the same checkout after the sign-off runs, it gave EQUIVALENT in 433 s. make signoff now runs the proofs after the last sign-off run with nothing beside them, and that proof has a budget of 1200 s (doc/design_review.rst, row 31); the target so changed has not been run whole. Its figures equal those of the README and of the table above.
+
+Open at release 1.4, beyond the items of the releases below:
+
+* The revision keeps one stub at M5 and above: the wire of the one-pin net _069269_ from VIA45 up, whose pin moved (run r23). The [frozen] table holds M5 to M9 to the base, so the stub stays as a wire with no load.
+* The base's layout holds the paths into the lanes' rate registers and the fit's weight bit 3 to 60 ps inside the functional requirement (eco/e0/layout.sdc). That is a layout constraint only; sign-off times both levels with the functional constraints.
+* The tap check (scripts/tap_check.py) needs the base's routed layout, so it runs in the own checks of ``make signoff`` and not in CI; CI runs the revision's model tests and bench.
+* The changed paths' setup and hold are our extraction's figures; the sign-off command's slack check times the whole revision and gives its worst paths, which are the base's own.
+* The release's target exited 2 on the C-stepping's proof, which ran out of its time budget beside a sign-off run and passed run alone. make signoff as changed after it (the proofs alone after the sign-off runs, that proof's budget 1200 s) has not been run whole.
 
 Release 1.3
 -----------

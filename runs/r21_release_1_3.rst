@@ -28,7 +28,7 @@ Make built the A-stepping, the B- and C-stepping ECOs, the speed grade and the D
    * - own checks of all five (with the hand-off views and clock figures)
      - 37 min
    * - c-equiv, fast-equiv, d-equiv (each EQUIVALENT)
-     - 3 min
+     - verdicts at 02:04, 02:05 and 02:06; the C-stepping's search was at work for over 6 minutes by its progress lines, so the 3 minutes once given here were the time between the verdicts, not the proofs' time (corrected after run r24)
    * - five sign-off runs, one at a time
      - 35, 39, 39, 36 and 35 min for ccp, ccp_b, ccp_c, ccp_fast and ccp_d (3 h 3 min, 02:06 to 05:10)
    * - drop estimates, 15 runs

@@ -39,17 +39,17 @@ Rounds
 6. A new base layout renames and restructures the base's buffer trees, and the layout's repair reuses the synthesized netlist's inverters in new trees, so the pins of the first tap table carried other signals there: the drain's first beat read the other polarity, and one instance was gone. scripts/tap_check.py now traces each tap to its driver in both netlists and fails on a difference, and resolves taps marked auto in the layout. Buffering became: two further passes on the buffers' own nets, the weak gates' nets first (a buffer in their own cluster), then the base's nets (a buffer within a cluster pitch, as near the net as can be, since its wire slows the base's own loads), then the rest (near their loads); loads more than one and a half cluster pitches apart take a buffer each; where the buffers run out a free AO22 serves as one. The bins' weight index was taken in its positive polarity from the base's inverters, which left the select's flip-flops with their own loads alone. Our extraction then read no net over 100 ps and every changed path positive.
 7. The first sign-off of that layout failed equiv (15 of lane 2's rate registers) and the gate-level runs: the base's repair had swapped the inputs of two gates whose pins the revision moves (an AND2 of lane 2's bit 0 and the full adder of its bit 2), so the revision moved the other operand. The tap check now also requires a moved pin to carry the same signal in both netlists and moves the gate's pin that carries it; it fails on a moved pin that names a gate's output (``make e1-tap-check-faults``).
 
-The layers of the base and the revision, compared by ``make e1-layers``:
+The layers of the base and the revision, compared by ``make e1-layers`` on the signed-off layouts (the table first given here came from an earlier layout; corrected after run r24, whose compare of the same DEFs gave the same figures as the working build's):
 
 ::
 
     layer  state    added  removed  nets
-    V1     changed    536      408   234
-    M2     changed    812      485   234
-    V2     changed    825      173   218
-    M3     changed    848      122   215
-    V3     changed    774       25   160
-    M4     changed    402       12   156
+    V1     changed    538      412   234
+    M2     changed    815      489   234
+    V2     changed    831      174   218
+    M3     changed    845      122   216
+    V3     changed    762       22   159
+    M4     changed    398       11   155
     V0, M1, V4 to V9, M5 to M9, Pad: same
     eco_route: only allowed layers changed
 

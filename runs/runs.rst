@@ -222,3 +222,12 @@ One row per run that decided something; each has a record beside this file. Setu
      - 0
      - 0
      - 17,084 (the base's cells; 0 added)
+   * - r24 release 1.4, make signoff over all seven levels from a clean checkout with the release bars
+     - ee75f7e
+     - sign-off --release, PASS (all seven levels); the target exited 1 on one proof's time-out
+     - +39.6 (A, B), +34.5 (C), +13.1 (speed grade), +17.2 (D), +19.5 (E0, E1)
+     - 0
+     - +5.9 (A), +6.0, +4.8, +9.4, +9.4, +6.5 and +6.5 at 10 ps (B, C, speed grade, D, E0, E1)
+     - 0
+     - 0
+     - 15,758 (A), 15,832 (B), 15,846 (C), 17,096 (speed grade), 16,995 (D), 17,084 (E0, E1)
