@@ -114,3 +114,5 @@ The sign-off figures, as read from each run's report, equal those of the README,
 
 The own checks of the E-stepping gave the figures of runs r22 and r23: 76 clusters of 22 cells with the largest distance 14.9 um, the spare check failing on its two faulty layouts, 16 chains of 79 to 1,010 flip-flops shifting, SLVT 3.73%, the tap check (64 taps and moved pins, the two swapped inputs moved on _134093_/A and _134101_/A), only M2 to M4 and V1 to V3 changed, and the changed paths' setup and hold as in run r23 (rate loop +67.0 ps, fit weight bit 3 +29.7 ps, spare flip-flops +198.3 ps, hold 23.0 ps or more).
 
+
+The worst paths of both E-stepping levels are the same, from the slack check's report: setup at SS +19.5 ps, g_lane[2].u_lane.magnitude[204] to g_lane[2].u_lane.error[14]; hold at FF (10 ps uncertainty) +6.5 ps, a scan path, g_lane[1].u_lane.square_high[18] to the SI pin of g_lane[1].u_lane.distortion[8].
