@@ -104,3 +104,16 @@ equiv-fault: $(SYN_DIR)/$(TOP).v
 
 # A metal revision's patch logic mapped onto the spare gates' masters (PATCH_CELLS).
 PATCH_SYNTH = $(SYNTH) tools/patch_synth.tcl
+
+# Each unit's cells, registers and area, from a synthesis of AREA_RTL that keeps the hierarchy.
+AREA_DIR ?= build/area/e1
+AREA_RTL ?= $(RTL_FILES)
+
+area-by-unit:
+	mkdir -p $(AREA_DIR)
+	SYN_TOP=$(TOP) SYN_OUT=$(AREA_DIR) SYN_SDC=$(SYN_SDC) SYN_PARAMS="LANES=$(LANES)" SYN_FILES="$(AREA_RTL)" \
+	  $(SYNTH) tools/area_by_unit.tcl > $(AREA_DIR)/synth.log 2>&1 || (tail -20 $(AREA_DIR)/synth.log; exit 1)
+	python3 scripts/area_table.py $(AREA_DIR)/units.rpt > $(AREA_DIR)/units.tsv
+	column -t $(AREA_DIR)/units.tsv
+
+.PHONY: area-by-unit
