@@ -20,6 +20,7 @@ include fast/fast.mk
 include eco/d/d.mk
 include eco/e0/e0.mk
 include eco/e1/e1.mk
+include compact/compact.mk
 include scripts/ir_estimate.mk
 
 SIGNOFF ?= signoff
