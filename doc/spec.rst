@@ -246,3 +246,33 @@ The D-stepping has the C-stepping's function and limits at 1.0 GHz, with one goa
 
 The E-stepping keeps the D-stepping's function and limits at 1.0 GHz and adds spare cells for changes in the metal masks alone. Its base, ``ccp_e0``, is the D-stepping's synthesized netlist laid out anew with the same scripts on the same die, pins, pin order, macro placement and power grid, with a cluster of 22 spare cells (two INVx2, six BUFx2, two NAND2xp5, two NOR2xp33, AOI22xp5, OAI22xp5, two AO22x1, XOR2xp5, HB1xp67, two scan flip-flops SDFHx1 and a tie-high and tie-low cell, all LVT) on a grid of about 20 um over the placeable area, in the band, the channels and the row ends. The plan's cluster held 16 cells; its buffers, flip-flop and AO22 ran out round the lanes in the first metal revision, so each gained more (run r22). The 76 clusters add 1,672 cells and 170 um2 of cell area (1.0% of it), and every standard cell stands within 15 um of one. The base's layout keeps 60 ps of slack on the paths into the lanes' rate registers and the fit's Cb weight bit 3, where the metal revision adds spare gates; this is a layout constraint only, and sign-off times the base with the functional constraints. Spare gates have their inputs on the cluster's tie cells and are kept from repair; each spare flip-flop is clocked from the free clk tree and stitched into a scan chain with D tied low, so that a fix rewires only D and QN. The spare table (name, master, place) goes with the hand-off views. The metal revision ``ccp_e1`` makes the E1 change of the rate above by rewiring spare cells of the base's routed layout, and keeps the base's cells, places, sizes, clock tree and every layer from M5 up. Its cycle figures are the D-stepping's.
 
+
+Compact derivative
+------------------
+
+The compact derivative ``ccp_compact`` is for a core with less room. It has the function of the E-stepping's metal revision (the C-stepping's CCP_OFF, the D-stepping's SRAM clock gates and the E1 rate with its syntax bins), the same 14 macros, ports, pin order, clocks, modes and limits, and the same spare array, with at most 14,800 um2 of routed standard cells (17,084 um2 in the E-stepping, run r24) on a die of at most 39,000 um2 (42,025 um2). The decision words are exactly the E-stepping's, in the same order.
+
+Area by unit
+~~~~~~~~~~~~
+
+The table gives each unit's standard cells as synthesis builds them with the hierarchy kept (``make area-e1`` on the E1 sources, macros left out), the recovery planned for it and the estimate after it. Synthesis builds 13,018 um2 of standard cells. Once scan flip-flops (1.35 um wide against 1.08 um), taps, spares and port buffers are in, the E-stepping base placed 14,680 um2, 1.128 times the synthesized area, and routing added 16.4% more.
+
+======================  ======  =========  ==========  ====================================================  ===========
+unit                    cells   registers  area (um2)  recovery                                              estimate
+======================  ======  =========  ==========  ====================================================  ===========
+column transform        29,501  3,184      3,776       even half split again: 8 products for an even row    3,300
+lanes (three)           23,822  4,035      3,303       widths that no value reaches                          3,200
+row transform           17,762  1,689      2,261       even half split again: 8 products for an even row    1,950
+coefficient select      7,439   1,986      1,082       store and fields sized from the scan order            600
+sequencer               5,622   1,498      811         slot table sized from the round schedule              450
+fit                     4,211   394        551         widths that no value reaches                          530
+ingest                  3,410   976        500         none planned                                          500
+decide                  2,432   290        313         widths that no value reaches                          300
+SRAM wrappers           1,662   824        280         none (read data capture)                              280
+registers, port, glue   1,124   439        141         none                                                  141
+total                   96,985  15,095     13,018                                                            11,250
+======================  ======  =========  ==========  ====================================================  ===========
+
+The estimates save about 1,770 um2 at synthesis, or about 2,000 um2 at placement at the base's ratio. The rest of the goal comes from the layout: the derivative keeps no slack for a metal revision, which the E-stepping base held on the lanes' rate and the fit's weight (60 ps, with its repair buffers).
+
+Each transform engine gives two outputs a cycle, an even row and an odd row of the same pair, from two dot products of 16 general products each, because the coefficient row changes every cycle. An even row r takes the even half e[n] = x[n] + x[N-1-n]. Split again, as in the standard's partial butterfly, a row with r = 0 mod 4 needs only e[n] + e[N/2-1-n] and a row with r = 2 mod 4 only e[n] - e[N/2-1-n], for n below N/4, so an even row needs at most 8 products. The array of an engine falls from 32 general products to 24, about 22% of its partial-product bits.

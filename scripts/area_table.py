@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Cells, registers and area of each unit, from a synthesis report that keeps the hierarchy."""
+"""Standard cells, registers and standard-cell area of each unit, from a synthesis report that
+keeps the hierarchy. SRAM macros are left out."""
 import argparse
 import re
 import sys
@@ -24,8 +25,8 @@ def read_report(path):
                 continue
             total = re.match(r"^\s+(\d+)\s+([\d.]+) cells$", line)
             if total:
-                modules[name]["cells"] = int(total.group(1))
-                modules[name]["area"] = float(total.group(2))
+                modules[name]["cells"] += int(total.group(1))
+                modules[name]["area"] += float(total.group(2))
                 continue
             if re.match(r"^\s+\d+\s+-\s+submodules$", line):
                 in_subs = True
@@ -37,6 +38,9 @@ def read_report(path):
             cell = re.match(r"^\s+(\d+)\s+([\d.]+)\s+(\S+)$", line)
             if cell and re.match(r"^(S?DFF|DHL|DLL)", cell.group(3)):
                 modules[name]["registers"] += int(cell.group(1))
+            if cell and cell.group(3).startswith("fakeram"):
+                modules[name]["cells"] -= int(cell.group(1))
+                modules[name]["area"] -= float(cell.group(2))
     if not modules:
         sys.exit(f"area_table: no module in {path}")
     return modules
