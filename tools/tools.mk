@@ -114,6 +114,6 @@ area-by-unit:
 	SYN_TOP=$(TOP) SYN_OUT=$(AREA_DIR) SYN_SDC=$(SYN_SDC) SYN_PARAMS="LANES=$(LANES)" SYN_FILES="$(AREA_RTL)" \
 	  $(SYNTH) tools/area_by_unit.tcl > $(AREA_DIR)/synth.log 2>&1 || (tail -20 $(AREA_DIR)/synth.log; exit 1)
 	python3 scripts/area_table.py $(AREA_DIR)/units.rpt > $(AREA_DIR)/units.tsv
-	column -t $(AREA_DIR)/units.tsv
+	column -t -s "$$(printf "\t")" $(AREA_DIR)/units.tsv
 
 .PHONY: area-by-unit
