@@ -111,17 +111,21 @@ ir-estimates:
 	  $(MAKE) ir-estimate IR_REVISION_DEF=$(E1_ECO_DIR)/final.def IR_SIGNOFF=build/signoff/ccp_e1 IR_MACRO_MW=$$mw || exit 1; \
 	done
 
-# Every level from a clean checkout to GDS, then the sign-off command, in three chains side by
-# side: the builds, level after level; the sign-off runs, one at a time because a run peaks at
-# about 18 GB, each as soon as its level is built; and the own checks, which start once every
-# level is built, so that no two makes weigh the same stamps at once. The netlist proofs come
+# Every level from a clean checkout to GDS, then the sign-off command, in four chains side by
+# side: the builds, level after level; two chains of sign-off runs, each run as soon as its level
+# is built; and the own checks, which start once every level is built, so that no two makes weigh
+# the same stamps at once. A sign-off run peaks at 13 to 20 GB (build/signoff/jobs.log of the
+# release 1.4 run), so the levels are paired so that two runs, a build and an own check stay
+# within 40 GB together: the larger of each pair goes to the first chain. The netlist proofs come
 # after the last sign-off run, one at a time with nothing beside them: each has a wall-clock
 # budget, and beside a sign-off run the C-stepping's proof ran out of its 600 s (run r24). The
 # drop estimates read the runs' power and come last. A failure of one part does not stop the
 # others: each writes its status, and the target fails if any failed. build/signoff/jobs.log
 # gives each job's wall time and peak memory.
 SIGNOFF_STATUS := build/signoff/status
-SIGNOFF_LEVELS := a b c fast d e0 e1
+SIGNOFF_LEVELS := a b c fast d e0 e1 compact
+SIGNOFF_CHAIN_1 := b fast d e1
+SIGNOFF_CHAIN_2 := a c e0 compact
 BUILD_a := finish
 BUILD_b := eco_b
 BUILD_c := eco_c
@@ -129,6 +133,7 @@ BUILD_fast := fast-eco
 BUILD_d := d-final
 BUILD_e0 := e0-final
 BUILD_e1 := e1-final e1-netlist
+BUILD_compact := compact-final
 RUN_a := $(CONFIG)
 RUN_b := $(CONFIG_B)
 RUN_c := $(CONFIG_C)
@@ -136,6 +141,7 @@ RUN_fast := $(CONFIG_FAST)
 RUN_d := $(CONFIG_D)
 RUN_e0 := $(CONFIG_E0)
 RUN_e1 := $(CONFIG_E1)
+RUN_compact := $(CONFIG_COMPACT)
 CHECKS_a := own-checks-a
 CHECKS_b := own-checks-b
 CHECKS_c := own-checks-c
@@ -143,7 +149,8 @@ CHECKS_fast := own-checks-fast
 CHECKS_d := own-checks-d
 CHECKS_e0 := own-checks-e0
 CHECKS_e1 := own-checks-e1
-SIGNOFF_PROOFS := c-equiv fast-equiv d-equiv e1-equiv
+CHECKS_compact := own-checks-compact
+SIGNOFF_PROOFS := c-equiv fast-equiv d-equiv e1-equiv compact-equiv compact-unit-equiv
 
 # a job: its command timed, its status and a line in the jobs log
 define job
@@ -160,33 +167,28 @@ while [ ! -e $(SIGNOFF_STATUS)/$(1) ]; do sleep 20; done; test "$$(cat $(SIGNOFF
 endef
 
 signoff-builds:
-	@for level in $(SIGNOFF_LEVELS); do \
-	  case $$level in \
-	    a) targets="$(BUILD_a)";; b) targets="$(BUILD_b)";; c) targets="$(BUILD_c)";; fast) targets="$(BUILD_fast)";; \
-	    d) targets="$(BUILD_d)";; e0) targets="$(BUILD_e0)";; e1) targets="$(BUILD_e1)";; \
-	  esac; \
-	  $(call job,build-$$level,$(MAKE) $$targets); \
-	done; echo done > $(SIGNOFF_STATUS)/builds
+	@$(foreach level,$(SIGNOFF_LEVELS),$(call job,build-$(level),$(MAKE) $(BUILD_$(level)));) \
+	  echo done > $(SIGNOFF_STATUS)/builds
 
+# a level's sign-off run after the one before it in its chain ($(2)), and its own checks after
+# those of the level before it in $(SIGNOFF_LEVELS) ($(3))
 define level_jobs
 signoff-run-$(1): $(if $(2),signoff-run-$(2))
 	@$$(call wait_for,build-$(1)); $$(call job,$$@,$(SIGNOFF) run $(RUN_$(1)) $(SIGNOFF_FLAGS))
 
-signoff-checks-$(1): $(if $(2),signoff-checks-$(2))
+signoff-checks-$(1): $(if $(3),signoff-checks-$(3))
 	@while [ ! -e $(SIGNOFF_STATUS)/builds ]; do sleep 20; done; $$(call wait_for,build-$(1)); \
 	  $$(call job,$$@,$(MAKE) $(CHECKS_$(1)))
 endef
-$(eval $(call level_jobs,a,))
-$(eval $(call level_jobs,b,a))
-$(eval $(call level_jobs,c,b))
-$(eval $(call level_jobs,fast,c))
-$(eval $(call level_jobs,d,fast))
-$(eval $(call level_jobs,e0,d))
-$(eval $(call level_jobs,e1,e0))
+index_of = $(strip $(foreach i,$(shell seq $(words $(2))),$(if $(filter $(1),$(word $(i),$(2))),$(i))))
+previous_in = $(if $(filter 1,$(call index_of,$(1),$(2))),,$(word $(shell expr $(call index_of,$(1),$(2)) - 1),$(2)))
+chain_of = $(if $(filter $(1),$(SIGNOFF_CHAIN_1)),$(SIGNOFF_CHAIN_1),$(SIGNOFF_CHAIN_2))
+$(foreach level,$(SIGNOFF_LEVELS),$(eval $(call level_jobs,$(level),$(call previous_in,$(level),$(call chain_of,$(level))),$(call previous_in,$(level),$(SIGNOFF_LEVELS)))))
 
 SIGNOFF_IR := ir-estimates
 
-signoff-proofs: signoff-run-$(lastword $(SIGNOFF_LEVELS)) signoff-checks-$(lastword $(SIGNOFF_LEVELS))
+signoff-proofs: signoff-run-$(lastword $(SIGNOFF_CHAIN_1)) signoff-run-$(lastword $(SIGNOFF_CHAIN_2)) \
+  signoff-checks-$(lastword $(SIGNOFF_LEVELS))
 	@for proof in $(SIGNOFF_PROOFS); do $(call job,signoff-proof-$$proof,$(MAKE) $$proof); done
 
 signoff-ir: signoff-proofs
@@ -197,7 +199,7 @@ SIGNOFF_JOBS := signoff-builds $(addprefix signoff-run-,$(SIGNOFF_LEVELS)) $(add
 signoff:
 	rm -rf $(SIGNOFF_STATUS) build/signoff/jobs.log
 	mkdir -p $(SIGNOFF_STATUS)
-	$(MAKE) -j3 -k $(SIGNOFF_JOBS) || true
+	$(MAKE) -j5 -k $(SIGNOFF_JOBS) || true
 	@cat build/signoff/jobs.log
 	@failed=0; for level in $(SIGNOFF_LEVELS); do for job in build-$$level signoff-run-$$level signoff-checks-$$level; do \
 	  test "$$(cat $(SIGNOFF_STATUS)/$$job 2>/dev/null)" = pass || { echo "signoff: $$job did not pass"; failed=1; }; \

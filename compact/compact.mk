@@ -22,9 +22,15 @@ $(COMPACT_SRC)/copied: $(COMPACT_SRC)/sources.stamp
 
 compact-sources: $(COMPACT_SRC)/copied
 
-# function checks of the sign-off command on the derivative's sources
+# function checks of the sign-off command on the derivative's sources; its RTL is new, so its
+# coverage and mutants are judged too
 compact-bench: compact-sources e1-sources
-	$(SIGNOFF) run $(CONFIG_COMPACT) --only design,bench --out build/signoff/ccp_compact_bench
+	$(SIGNOFF) run $(CONFIG_COMPACT) --only design,bench,coverage,mutants --out build/signoff/ccp_compact_bench
+
+# the derivative's synthesized netlist proved equal to its RTL
+compact-equiv: compact-sources
+	$(MAKE) equiv RTL_FILES="$(COMPACT_RTL)" SYN_DIR=$(COMPACT_DIR)/syn SYN_SDC=eco/func.sdc \
+	  CONSTRAINT_FILES="$(D_CONSTRAINTS)" EQUIV_DIR=build/equiv/compact_syn
 
 # each unit's area in the E1 sources and in the derivative's
 area-e1: e1-sources
@@ -33,4 +39,4 @@ area-e1: e1-sources
 area-compact: compact-sources
 	$(MAKE) area-by-unit AREA_DIR=build/area/compact AREA_RTL="$(COMPACT_RTL)" SYN_SDC=eco/func.sdc
 
-.PHONY: compact-sources compact-bench area-e1 area-compact
+.PHONY: compact-sources compact-bench compact-equiv area-e1 area-compact
