@@ -21,6 +21,7 @@ include eco/d/d.mk
 include eco/e0/e0.mk
 include eco/e1/e1.mk
 include compact/compact.mk
+include compact/lockstep.mk
 include scripts/ir_estimate.mk
 
 SIGNOFF ?= signoff

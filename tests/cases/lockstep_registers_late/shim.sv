@@ -1,0 +1,36 @@
+// Register file whose CCP_OFF reaches the sequencer one cycle after the write
+module ccp_registers #(
+  parameter int LANES = 3
+) (
+  input  logic        clk,
+  input  logic        reset,
+
+  input  logic        req,
+  input  logic        we,
+  input  logic [7:0]  addr,
+  input  logic [31:0] wdata,
+  output logic        ack,
+  output logic [31:0] rdata,
+
+  output logic        neighbours_off,
+  output logic        ccp_off,
+  input  logic [4:0]  blocks_in_flight,
+  input  logic        block_ingested,
+  input  logic        dec_valid,
+  input  logic        dec_taken
+);
+
+  logic core_ccp_off;
+
+  ccp_registers_core #(
+    .LANES (LANES)
+  ) u_core (
+    .*,
+    .ccp_off (core_ccp_off)
+  );
+
+  always_ff @(posedge clk) begin
+    ccp_off <= core_ccp_off;
+  end
+
+endmodule
