@@ -7,6 +7,7 @@
     "build/compact/src/rtl/ccp_coef_select.sv",
     "build/compact/src/rtl/ccp_column_transform.sv",
     "build/compact/src/rtl/ccp_dct_dot_product.sv",
+    "build/compact/src/rtl/ccp_dct_even_product.sv",
     "build/compact/src/rtl/ccp_decide.sv",
     "build/compact/src/rtl/ccp_fit.sv",
     "build/compact/src/rtl/ccp_ingest.sv",
