@@ -5,7 +5,7 @@ include tools/lockstep.mk
 LOCKSTEP_DIR ?= build/lockstep
 LOCKSTEP_BENCH := ccp_tb
 LOCKSTEP_TABLE := compact/lockstep/bounds.tsv
-LOCKSTEP_UNITS := compact/rtl/ccp_coef_select.sv compact/rtl/ccp_sequencer.sv
+LOCKSTEP_UNITS := compact/rtl/ccp_coef_select.sv compact/rtl/ccp_sequencer.sv compact/rtl/ccp_ingest.sv
 LOCKSTEP_FAULTS := $(sort $(wildcard tests/cases/lockstep_*/fault.txt))
 LOCKSTEP_JOBS ?= 1
 

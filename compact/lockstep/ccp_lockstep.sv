@@ -315,6 +315,7 @@ module ccp #(
 
   localparam int SEQUENCER_OUTPUTS = 18;
   localparam int SELECT_OUTPUTS = 19;
+  localparam int INGEST_OUTPUTS = 19;
   localparam int PORT_OUTPUTS = 7;
 
   task automatic compare_sequencer();
@@ -336,6 +337,28 @@ module ccp #(
     `LOCKSTEP_COMPARE(u_sequencer.decide_push, 1'b1)
     `LOCKSTEP_COMPARE(u_sequencer.decide_tag, derived.u_sequencer.decide_push)
     `LOCKSTEP_COMPARE(u_sequencer.decide_ncand, derived.u_sequencer.decide_push)
+  endtask
+
+  task automatic compare_ingest();
+    `LOCKSTEP_COMPARE(u_ingest.lu_ready, 1'b1)
+    `LOCKSTEP_COMPARE(u_ingest.ch_ready, 1'b1)
+    `LOCKSTEP_COMPARE(u_ingest.slot_alloc, 1'b1)
+    `LOCKSTEP_COMPARE(u_ingest.alloc_size, derived.u_ingest.slot_alloc)
+    `LOCKSTEP_COMPARE(u_ingest.alloc_qp_cb, derived.u_ingest.slot_alloc)
+    `LOCKSTEP_COMPARE(u_ingest.alloc_qp_cr, derived.u_ingest.slot_alloc)
+    `LOCKSTEP_COMPARE(u_ingest.alloc_lambda, derived.u_ingest.slot_alloc)
+    `LOCKSTEP_COMPARE(u_ingest.alloc_tag, derived.u_ingest.slot_alloc)
+    `LOCKSTEP_COMPARE(u_ingest.alloc_res_base, derived.u_ingest.slot_alloc)
+    `LOCKSTEP_COMPARE(u_ingest.block_ingested, 1'b1)
+    `LOCKSTEP_COMPARE(u_ingest.res_we, 1'b1)
+    `LOCKSTEP_COMPARE(u_ingest.res_waddr, derived.u_ingest.res_we)
+    `LOCKSTEP_COMPARE(u_ingest.res_wdata, derived.u_ingest.res_we)
+    `LOCKSTEP_COMPARE(u_ingest.fit_valid, 1'b1)
+    `LOCKSTEP_COMPARE(u_ingest.fit_y, derived.u_ingest.fit_valid)
+    `LOCKSTEP_COMPARE(u_ingest.fit_cb, derived.u_ingest.fit_valid)
+    `LOCKSTEP_COMPARE(u_ingest.fit_cr, derived.u_ingest.fit_valid)
+    `LOCKSTEP_COMPARE(u_ingest.fit_first, derived.u_ingest.fit_valid)
+    `LOCKSTEP_COMPARE(u_ingest.fit_last, derived.u_ingest.fit_valid)
   endtask
 
   task automatic compare_select();
@@ -394,6 +417,7 @@ module ccp #(
       differing.delete();
       compare_sequencer();
       compare_select();
+      compare_ingest();
       compare_ports();
       report("clk");
     end
@@ -510,9 +534,10 @@ module ccp #(
     for (int bound = 0; bound < BOUNDS; bound++)
       bounds_text = {bounds_text, bound == 0 ? "" : ", ", $sformatf("%s %0d", BOUND_NAME[bound], bound_largest[bound]),
                      BOUND_LIMIT[bound] >= 0 ? $sformatf(" of %0d", BOUND_LIMIT[bound]) : ""};
-    $display("lockstep summary: test %s seed %s: %s; %0d clk and %0d rclk edges compared, %0d outputs (%0d ports, u_sequencer %0d, u_select %0d), %0d comparisons; CCP_OFF: %s, %0d records alike; largest values: %s",
+    $display("lockstep summary: test %s seed %s: %s; %0d clk and %0d rclk edges compared, %0d outputs (%0d ports, u_sequencer %0d, u_select %0d, u_ingest %0d), %0d comparisons; CCP_OFF: %s, %0d records alike; largest values: %s",
              test_name, seed, mismatched ? "MISMATCH" : "no mismatch", cycles, rclk_edges,
-             PORT_OUTPUTS + SEQUENCER_OUTPUTS + SELECT_OUTPUTS, PORT_OUTPUTS, SEQUENCER_OUTPUTS, SELECT_OUTPUTS,
+             PORT_OUTPUTS + SEQUENCER_OUTPUTS + SELECT_OUTPUTS + INGEST_OUTPUTS, PORT_OUTPUTS, SEQUENCER_OUTPUTS,
+             SELECT_OUTPUTS, INGEST_OUTPUTS,
              comparisons, derived_landing.landing_summary(), records_compared, bounds_text);
   end
 
