@@ -28,7 +28,10 @@ proc place_row {names orients y} {
     set on_site [expr {$::core_margin + round(($x - $::core_margin) / $::site_width) * $::site_width}]
     place_macro -macro_name [$inst getName] -location [list $on_site $y] -orientation $orient
     $inst setPlacementStatus LOCKED
-    if {$index % 2 == 0} {
+    # a derivative may give each space after a macro its own width
+    if {[info exists ::macro_spacing]} {
+      set x [expr {$x + $::macro_w + [lindex $::macro_spacing $index]}]
+    } elseif {$index % 2 == 0} {
       set x [expr {$x + $::macro_w + $::channel}]
     } else {
       set x [expr {$x + $::macro_w + $::macro_gap}]
@@ -86,6 +89,7 @@ if {[info exists ::env(PNR_PIN_REFERENCE)] && $::env(PNR_PIN_REFERENCE) ne ""} {
     if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line all units] && $units != $dbu} {
       error "floorplan: $::env(PNR_PIN_REFERENCE) has $units units a micron, the design $dbu"
     }
+    regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line all ref_x1 ref_y1 ref_x2 ref_y2
     if {[regexp {^PINS } $line]} {
       set section 1
     } elseif {[regexp {^END PINS} $line]} {
@@ -114,6 +118,77 @@ if {[info exists ::env(PNR_PIN_REFERENCE)] && $::env(PNR_PIN_REFERENCE) ne ""} {
     error "floorplan: [llength $reference] signal pins in $::env(PNR_PIN_REFERENCE), [llength $signals] ports in the design"
   }
   set tech [$block getTech]
+
+  # A derivative on a smaller die keeps each pin's side, layer and shape and the
+  # order along each edge, and spreads the pins over its own edges. A position
+  # is scaled from the reference's span of its edge (the band between the macro
+  # rows on the west and east, the core on the north) to ours and put on a track
+  # of its layer. Where that would bring it behind the pin before it, or within
+  # pin_min_distance of the one before on its layer, it takes the next track on.
+  if {[info exists pin_reference_use] && $pin_reference_use eq "order"} {
+    set die [$block getDieArea]
+    set band_edge [um [expr {$core_margin + $macro_h + $macro_halo}]]
+    set core_edge [um $core_margin]
+    set min_distance [um $pin_min_distance]
+    set sides [dict create]
+    foreach pin $reference {
+      lassign [dict get $pin at] x y
+      set distances [list west [expr {$x - $ref_x1}] east [expr {$ref_x2 - $x}] \
+                          south [expr {$y - $ref_y1}] north [expr {$ref_y2 - $y}]]
+      set side [lindex [lsort -integer -stride 2 -index 1 $distances] 0]
+      set along [expr {$side in {west east} ? $y : $x}]
+      dict lappend sides $side [list $along $pin]
+    }
+    set reference {}
+    dict for {side pins} $sides {
+      if {$side in {west east}} {
+        set low $band_edge
+        set old_high [expr {$ref_y2 - $band_edge}]
+        set new_high [expr {[$die yMax] - $band_edge}]
+      } else {
+        set low $core_edge
+        set old_high [expr {$ref_x2 - $core_edge}]
+        set new_high [expr {[$die xMax] - $core_edge}]
+      }
+      set scale [expr {double($new_high - $low) / ($old_high - $low)}]
+      set previous -1
+      set layer_last [dict create]
+      foreach item [lsort -integer -index 0 $pins] {
+        lassign $item along pin
+        set layer [lindex [dict get $pin boxes] 0 0]
+        set grid [$block findTrackGrid [$tech findLayer $layer]]
+        set tracks [expr {$side in {west east} ? [$grid getGridY] : [$grid getGridX]}]
+        set target [expr {$low + ($along - $low) * $scale}]
+        set index [expr {max(0, [lsearch -integer -sorted -bisect $tracks [expr {round($target)}]])}]
+        if {$index + 1 < [llength $tracks] &&
+            [lindex $tracks $index+1] - $target < $target - [lindex $tracks $index]} {
+          incr index
+        }
+        set floor [expr {[dict exists $layer_last $layer] ? [dict get $layer_last $layer] + $min_distance : -1}]
+        while {$index < [llength $tracks] &&
+               ([lindex $tracks $index] <= $previous || [lindex $tracks $index] < $floor)} {
+          incr index
+        }
+        set position [lindex $tracks $index]
+        if {$position eq "" || $position > $new_high} {
+          error "floorplan: the $side pins run past the end of their edge at [dict get $pin name]"
+        }
+        lassign [dict get $pin at] x y
+        switch $side {
+          west  { set at [list $x $position] }
+          east  { set at [list [expr {$x + [$die xMax] - $ref_x2}] $position] }
+          north { set at [list $position [expr {$y + [$die yMax] - $ref_y2}]] }
+          south { set at [list $position $y] }
+        }
+        dict set pin at $at
+        lappend reference $pin
+        set previous $position
+        dict set layer_last $layer $position
+      }
+      puts "floorplan: [llength $pins] $side pins spread over [format %.3f [expr {double($new_high - $low) / $dbu}]] um, in the order of the reference"
+    }
+  }
+
   foreach pin $reference {
     set bterm [$block findBTerm [dict get $pin name]]
     if {$bterm eq "NULL"} {

@@ -14,12 +14,17 @@ CHECKS = ("utilization", "halos", "pins", "macros", "layers", "reservation", "ch
 # with a spare-cell array
 SPARE_CHECKS = ("spares",)
 SPARE_NAME = re.compile(r"spare_(\d+)_(\d+)_([a-z]+)(\d+)$")
+# a settings file read from beside another
+SOURCED = re.compile(r"^source \[file join \[file dirname \[info script\]\] ([^\]]+)\]", re.M)
 
 
 def read_settings(path):
-    """Plain `set name value` lines of the flow's settings, braces joined."""
+    """Plain `set name value` lines of the flow's settings, braces joined, after those of the
+    settings files that it sources beside itself."""
     settings = {}
     text = open(path).read()
+    for match in SOURCED.finditer(text):
+        settings.update(read_settings(os.path.join(os.path.dirname(path), *match.group(1).split())))
     position = 0
     for match in re.finditer(r"^set (\w+) ", text, re.M):
         if match.start() < position:
@@ -326,9 +331,14 @@ def check_macros(report, design, settings, masters, units):
             if previous_x is not None and x1 <= previous_x:
                 problems.append(f"{wrapper} out of order")
             previous_x = x1
-    channel = float(settings["channel"])
+    layout = f"facing pairs around {float(settings['channel']):g} um channels"
+    north = sorted(boxes[by_wrapper[wrapper]] for wrapper in tcl_list(settings["north_row"]) if wrapper in by_wrapper)
+    if "macro_spacing" in settings and north:
+        # a derivative's own width for each space, measured along the north row
+        spaces = [(after[0] - before[2]) / units for before, after in zip(north, north[1:])] + [(core[2] - north[-1][2]) / units]
+        layout = f"spaces of {'/'.join(f'{space:.2f}' for space in spaces)} um after the north macros"
     report.result("macros", not problems and len(boxes) == 14,
-                  f"{len(boxes)} macros, facing pairs around {channel:g} um channels"
+                  f"{len(boxes)} macros, {layout}"
                   + (f"; {'; '.join(problems[:6])}" if problems else ", orientation and order as planned"))
 
 
