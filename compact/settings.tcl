@@ -39,3 +39,10 @@ set macro_spacing [list $first_channel $released_gap $channel $quiet_gap $channe
 set pin_reference_use order
 set pin_min_distance 0.2
 set clk_window {113.0 121.6}
+
+# placement
+# The placer's own repair, run while the cells are still bunched, added 2,226 um2 (17.7%) of
+# buffers and sizes to the derivative, and the routed cell area came to 15,818 um2 at +7.8 ps.
+# Left to repair_design on the spread placement and to the tree stage's repair, the same
+# netlist routed at 14,560 um2 and +17.7 ps by our estimate (run r27).
+set place_keep_resize 0

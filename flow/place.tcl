@@ -20,7 +20,14 @@ if {$gaps ne ""} {
 keep_port_buffers
 buffer_ports
 
-global_placement -timing_driven -density $place_density
+# A level may keep the placer from buffering and sizing while its cells are still bunched
+# (place_keep_resize 0): repair_design then mends the limits on the spread placement, and the
+# tree stage's repair the paths that really miss.
+if {[info exists place_keep_resize]} {
+  global_placement -timing_driven -density $place_density -keep_resize_below_overflow $place_keep_resize
+} else {
+  global_placement -timing_driven -density $place_density
+}
 
 # Slew is repaired to 100 ps where it can be, ahead of the sign-off limit of
 # 150 ps, so that the B-stepping finds few nets to mend.
