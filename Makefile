@@ -22,6 +22,8 @@ include eco/e0/e0.mk
 include eco/e1/e1.mk
 include compact/compact.mk
 include compact/lockstep.mk
+include compact/layout.mk
+include tools/unit_equiv.mk
 include scripts/ir_estimate.mk
 
 SIGNOFF ?= signoff
@@ -52,7 +54,14 @@ place-equiv: place
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(PNR_DIR)/place.def
 
-test: model-test bench c-model-test c-bench fast-bench d-bench d-gate-assertion e1-model-test e1-bench synth equiv equiv-fault place layout-check layout-check-test place-equiv early checks-on-faults
+# CI runs in three phases: the sources and models, then three chains of checks side by side
+# (the released levels' benches; the A-stepping's synthesis, proofs and placement; the
+# derivative's benches, lockstep, synthesis and proof), then the early sign-off runs on the
+# placed designs with the derivative's placement. The chains share no stamp.
+test:
+	$(MAKE) -j1 model-test c-model-test e1-model-test c-sources d-sources e1-sources compact-sources
+	$(MAKE) -j3 test-released test-flow test-compact
+	$(MAKE) -j3 early compact-place-early checks-on-faults
 	@echo "test: all steps passed"
 
 # hand-off views of every revision and of the speed grade
@@ -94,7 +103,8 @@ clock-figures:
 	  test $$status -eq 0 || exit 1; \
 	done
 
-# Static drop of the C-stepping, the speed grade, the D-stepping and both E-stepping levels with each SRAM at its power-analysis
+# Static drop of the C-stepping, the speed grade, the D-stepping, both E-stepping levels and the compact derivative
+# with each SRAM at its power-analysis
 # figure (the Liberty figure on the workload plus the specification's, as sign-off takes it),
 # at the Liberty figure alone and at the specification's alone: estimates after sign-off.
 ir-estimates:
@@ -110,6 +120,7 @@ ir-estimates:
 	for mw in tsv+2.0 tsv 2.0; do \
 	  $(MAKE) ir-estimate IR_REVISION_DEF=$(E0_PNR_DIR)/final.def IR_SIGNOFF=build/signoff/ccp_e0 IR_MACRO_MW=$$mw || exit 1; \
 	  $(MAKE) ir-estimate IR_REVISION_DEF=$(E1_ECO_DIR)/final.def IR_SIGNOFF=build/signoff/ccp_e1 IR_MACRO_MW=$$mw || exit 1; \
+	  $(MAKE) ir-estimate IR_REVISION_DEF=$(COMPACT_PNR_DIR)/final.def IR_SIGNOFF=build/signoff/ccp_compact IR_MACRO_MW=$$mw || exit 1; \
 	done
 
 # Every level from a clean checkout to GDS, then the sign-off command, in four chains side by
@@ -210,4 +221,14 @@ signoff:
 	done; \
 	exit $$failed
 
+test-released:
+	$(MAKE) -j1 bench c-bench fast-bench d-bench d-gate-assertion e1-bench
+
+test-flow:
+	$(MAKE) -j1 synth equiv equiv-fault place layout-check layout-check-test place-equiv
+
+test-compact:
+	$(MAKE) -j1 compact-synth compact-equiv compact-bench lockstep lockstep-faults
+
+.PHONY: test-released test-flow test-compact
 .PHONY: model-test cases bench place-equiv early test handoff own-checks-a own-checks-b clock-figures ir-estimates signoff $(SIGNOFF_JOBS)
