@@ -162,7 +162,7 @@ CHECKS_d := own-checks-d
 CHECKS_e0 := own-checks-e0
 CHECKS_e1 := own-checks-e1
 CHECKS_compact := own-checks-compact
-SIGNOFF_PROOFS := c-equiv fast-equiv d-equiv e1-equiv compact-equiv compact-unit-equiv
+SIGNOFF_PROOFS := c-equiv fast-equiv d-equiv e1-equiv compact-equiv compact-lane-equiv compact-unit-equiv
 
 # a job: its command timed, its status and a line in the jobs log
 define job

@@ -32,6 +32,10 @@ compact-equiv: compact-sources
 	$(MAKE) equiv RTL_FILES="$(COMPACT_RTL)" SYN_DIR=$(COMPACT_DIR)/syn SYN_SDC=eco/func.sdc \
 	  CONSTRAINT_FILES="$(D_CONSTRAINTS)" EQUIV_DIR=build/equiv/compact_syn
 
+# the lanes, whose rewrite holds for every input at their ports, proved equal to the released lane
+compact-lane-equiv: compact-sources e1-sources
+	$(MAKE) unit-equiv UNIT=ccp_lane UNIT_EQUIV_BUDGET=900
+
 # each unit's area in the E1 sources and in the derivative's
 area-e1: e1-sources
 	$(MAKE) area-by-unit AREA_DIR=build/area/e1 AREA_RTL="$(E1_RTL)" SYN_SDC=eco/func.sdc
@@ -39,4 +43,4 @@ area-e1: e1-sources
 area-compact: compact-sources
 	$(MAKE) area-by-unit AREA_DIR=build/area/compact AREA_RTL="$(COMPACT_RTL)" SYN_SDC=eco/func.sdc
 
-.PHONY: compact-sources compact-bench compact-equiv area-e1 area-compact
+.PHONY: compact-sources compact-bench compact-equiv compact-lane-equiv area-e1 area-compact

@@ -214,3 +214,28 @@ The E-stepping's plan was read against the requirements and the rest of the plan
      - moderate
      - Found by the release 1.4 run, where the C-stepping's proof ended INCONCLUSIVE at its 600 s budget beside the B-stepping's sign-off run. make signoff runs the four proofs after the last sign-off run, one at a time with nothing beside them, and the C-stepping's proof, whose search took 433 s alone, has a budget of 1200 s, as the metal revision's.
      - make c-equiv run alone in the release's checkout: EQUIVALENT in 433 s (run r24); the changed target has not been run whole
+   * - 32
+     - The compact derivative's named recoveries take about 16,800 of 97,704 cells, mostly products and adders of about 0.119 um2 placed against 0.151 um2 for all cells, so about 14,770 um2 of routed cells would be left against a goal of 14,000, and the die would come to 37,700 to 38,800 um2 against 37,500. The die goal also had no margin of its own.
+     - serious
+     - The goals are set from the corrected estimates: cell_area_um2 at most 14,800 and die_area_um2 at most 39,000 (38,740 um2 at 52% and 3:2, 0.7% left for rounding). The area table by unit is measured before the RTL changes and again after them.
+     - the area table by unit in the specification (runs r25 and r28), and cell_area_um2 and die_area_um2 at the derivative's sign-off (run r28)
+   * - 33
+     - Pairing one odd output (16 products) with one even output (8 products) a cycle cuts an engine's array from 32 to 24 general products, 22% of the partial-product bits rather than a third. Dropping the column engine's double buffer holds the 16 odd-part values live into the 16th cycle and delays the next column's reads by 4 to 8 cycles, and each added cycle a column costs 96 cycles a block against 108 cycles of room below 1,600.
+     - serious
+     - The engines are designed from a cycle schedule of the products and of the column buffer's lifetimes, which is in the specification. It keeps the double buffer, because three columns are live near the end of every sweep.
+     - the schedule in the specification; bench_cycles_per_block 1,492, unchanged, at the derivative's sign-off (run r28)
+   * - 34
+     - A trimmed unit whose bounds come from its neighbours' protocol, such as the sequencer's slot table, cannot be proved equal at free ports: an equivalence check drives them freely, for example holds a round-done low a cycle longer than any lane does, and reports a counterexample for a correct rewrite.
+     - serious
+     - Units whose cycle timing is unchanged and whose rewrite holds for every input are proved by the equivalence tool (the transform engines and the lanes). The sequencer, the coefficient select and the ingest are compared with the released units on the top-level bench's port traces, output by output, in a lockstep of both RTLs, with every trimmed bound an assertion in the RTL and its largest value reported. Each comparison is seen to fail on a planted fault.
+     - make lockstep (12 runs, 63 outputs compared, every trimmed bound reached) and make lockstep-faults (eight planted faults, each failing with its expected first mismatch), run r28
+   * - 35
+     - A sequencer that fixes a block's candidate list three cycles later than the E-stepping's gives a CCP_OFF write at T + 1 the full list in one design and the CCP_OFF list in the other. The locked bench times its CCP_OFF writes in cycles, so once the rounds move its writes stop landing in each round, and the cover of row 24 is lost without a failure.
+     - serious
+     - The sequencer keeps the E-stepping's round schedule and the cycle at which each list is fixed. The lockstep records where every CCP_OFF write lands in both designs and which list takes it, and fails if they differ.
+     - make lockstep: 334 CONTROL writes landing alike in both designs, 73 in round 0, 37 in round 1, 36 in round 2 and 188 between rounds; two planted faults that move a list fix by one cycle pass the bench alone and fail the lockstep (run r28)
+   * - 36
+     - The plan took the E-stepping base's ratio of routed to placed cell area, 1.164, for the derivative. The first layout of the derivative's netlist routed 1.214 times its placed area, 15,818 um2 against the goal of 14,800, because the placer's own repair, run while the cells are still bunched, added 2,226 um2 of buffers and sizes (17.7%).
+     - serious
+     - Found by the derivative's first layout, not by the reading. The derivative's placer leaves buffering and sizing to repair_design on the spread placement and to the tree stage's repair (place_keep_resize 0).
+     - the same netlist routed at 14,560 um2 with +17.7 ps of setup by our estimate (runs r26 and r27), and cell_area_um2 at the derivative's sign-off (run r28)

@@ -255,24 +255,78 @@ The compact derivative ``ccp_compact`` is for a core with less room. It has the 
 Area by unit
 ~~~~~~~~~~~~
 
-The table gives each unit's standard cells as synthesis builds them with the hierarchy kept (``make area-e1`` on the E1 sources, macros left out), the recovery planned for it and the estimate after it. Synthesis builds 13,018 um2 of standard cells. Once scan flip-flops (1.35 um wide against 1.08 um), taps, spares and port buffers are in, the E-stepping base placed 14,680 um2, 1.128 times the synthesized area, and routing added 16.4% more.
+The table gives each unit's standard cells as synthesis builds them with the hierarchy kept, macros left out: the E1 sources (``make area-e1``, run r25), the recovery planned for the unit with its estimate, and the derivative (``make area-compact``, run r28). Once scan flip-flops (1.35 um wide against 1.08 um), taps, spares and port buffers are in, the E-stepping base placed 14,680 um2, 1.128 times the synthesized area, and routing added 16.4% more.
 
-======================  ======  =========  ==========  ====================================================  ===========
-unit                    cells   registers  area (um2)  recovery                                              estimate
-======================  ======  =========  ==========  ====================================================  ===========
-column transform        29,501  3,184      3,776       even half split again: 8 products for an even row    3,300
-lanes (three)           23,822  4,035      3,303       widths that no value reaches                          3,200
-row transform           17,762  1,689      2,261       even half split again: 8 products for an even row    1,950
-coefficient select      7,439   1,986      1,082       store and fields sized from the scan order            600
-sequencer               5,622   1,498      811         slot table sized from the round schedule              450
-fit                     4,211   394        551         widths that no value reaches                          530
-ingest                  3,410   976        500         none planned                                          500
-decide                  2,432   290        313         widths that no value reaches                          300
-SRAM wrappers           1,662   824        280         none (read data capture)                              280
-registers, port, glue   1,124   439        141         none                                                  141
-total                   96,985  15,095     13,018                                                            11,250
-======================  ======  =========  ==========  ====================================================  ===========
+======================  ===============  ==========================================  ========  ===============  ======
+unit                    E1 area (um2)    recovery                                    estimate  derivative       change
+======================  ===============  ==========================================  ========  ===============  ======
+column transform        3,776            even half split again                       3,300     3,105            -672
+lanes (three)           3,303            widths that no value reaches                3,200     3,277            -27
+row transform           2,261            even half split again                       1,950     2,154            -107
+coefficient select      1,082            store and fields sized from the scan order  600       794              -288
+sequencer               811              slot table sized from the round schedule    450       636              -175
+fit                     551              widths that no value reaches                530       562              +11
+ingest                  500              none planned                                500       409              -91
+decide                  313              widths that no value reaches                300       313              0
+SRAM wrappers           280              none (read data capture)                    280       280              0
+registers, port, glue   141              none                                        141       142              +1
+total                   13,018                                                       11,250    11,670           -1,348
+======================  ===============  ==========================================  ========  ===============  ======
 
-The estimates save about 1,770 um2 at synthesis, or about 2,000 um2 at placement at the base's ratio. The rest of the goal comes from the layout: the derivative keeps no slack for a metal revision, which the E-stepping base held on the lanes' rate and the fit's weight (60 ps, with its repair buffers).
+The registers fall from 15,095 to 14,271. The fit and the decide keep their released RTL; their figures move with the synthesis around them. The lanes' register saving (174) shows little in area, because the pick it moves forward costs about as much logic as the registers it saves.
 
-Each transform engine gives two outputs a cycle, an even row and an odd row of the same pair, from two dot products of 16 general products each, because the coefficient row changes every cycle. An even row r takes the even half e[n] = x[n] + x[N-1-n]. Split again, as in the standard's partial butterfly, a row with r = 0 mod 4 needs only e[n] + e[N/2-1-n] and a row with r = 2 mod 4 only e[n] - e[N/2-1-n], for n below N/4, so an even row needs at most 8 products. The array of an engine falls from 32 general products to 24, about 22% of its partial-product bits.
+The derivative saves 1,348 um2 at synthesis and 1,653 um2 at placement (13,027 um2 placed against the base's 14,680, run r26), short of the 2,000 um2 that the plan asked of the RTL before the outline was fixed. The outline was fixed at the goal's die all the same, because the layout recovers the rest: the derivative keeps no slack for a metal revision, and its placer leaves buffering and sizing to the repairs on the spread placement, which saved 1,258 um2 of routed area on the same netlist (run r27).
+
+Transform engines
+~~~~~~~~~~~~~~~~~
+
+Each engine keeps the released engine's ports and its timing at them, and gives output pair j (even row 2j and odd row 2j+1) every cycle. The odd row keeps the released 16-tap product on o[n] = x[n] - x[N-1-n]. The even row takes the even half e[n] = x[n] + x[N-1-n] split again, as in the standard's partial butterfly: a row with 2j = 0 mod 4 needs only the sums e[n] + e[N/2-1-n] and a row with 2j = 2 mod 4 only the differences e[n] - e[N/2-1-n], for n below N/4. Both give the same integers as the full even sum, so rounding and clipping are unchanged. The even row therefore uses an 8-tap product (ccp_dct_even_product), and an engine holds 24 general products instead of 32, about 22% fewer partial-product bits.
+
+====  ===========  =======================  ==========
+N     pair cycles  even taps                odd taps
+====  ===========  =======================  ==========
+4     1            4 (e0 and e1 twice)      4
+8     4            2                        4
+16    8            4                        8
+32    16           8                        16
+====  ===========  =======================  ==========
+
+At N = 4 the even product takes e0 and e1 on taps 0, 1, 4 and 5, as the released table does. Coefficients for cycle t+1 are selected in cycle t from the size and the pair, and in the same cycle the engine registers which operands the products will read (sums or differences, buffer and entry), one-hot, so that the product stage starts at a register-driven AND-OR. Cycle t+1 forms the nibble products and the group sums, and cycle t+2 adds, rounds and clips, as before.
+
+The row engine forms the sums and differences when the last word of a row is loaded and holds them in 8 + 8 registers until the next load. The column engine forms them as the mirrored rows arrive. The first N/4 pairs push e[p] onto a stack of eight slots per buffer entry, and each later pair adds its first row to the top in place, keeps the difference in a partial register, and with its second row rotates the finished sum and difference in at slot 7. Every update is one adder deep, as in the released engine, and tap n always reads slot 7-n.
+
+The column buffer's lifetimes at N = 32 in steady state, in cycles from the launch of sweep k, show why its two buffers stay:
+
+=========================================  ==========
+event                                      cycles
+=========================================  ==========
+reads of sweep k                           0 to 31
+arrivals of sweep k (pair p at 3 + 2p)     2 to 33
+pushes of e[0] to e[7]                     3 to 17
+pops, final sums and differences           18 to 33
+products of the first column (entry 0)     34 to 49
+products of the second column (entry 1)    50 to 65
+arrivals of sweep k+1 (other buffer)       34 to 65
+arrivals of sweep k+2 (this buffer)        from 66
+=========================================  ==========
+
+Sweep k+1 writes both its columns from cycle 37, while both columns of sweep k are still being read (the first until 49, the second until 65), so near the end of a sweep three columns are live. One buffer of two columns would hold the next sweep's arrivals back until cycle 66, which adds cycles to every column. A pool of three columns handed out in turn would save a quarter of the storage (about 560 flip-flops), but it puts a three-way choice in front of the multipliers and on every write, and that stage is the engine's critical path.
+
+Coefficient select and sequencer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both units keep their ports and their timing at them. The bench itself fills all 16 slots of the sequencer, with up to 15 blocks waiting between allocation and the row engine and 16 after the fit or the column start, so the slot table keeps its depth. What goes are fields that follow from the order of the blocks:
+
+=============================================  ==========================  ===========================================  ==========================
+field                                          released                    derivative                                   assertion
+=============================================  ==========================  ===========================================  ==========================
+residual ring base of each slot                16 x 9 bits                 one running base at the row pointer          residual_bases_packed
+coefficient ring base of each slot             16 x 9 bits and a copy      one running base at the issue pointer        coefficient_bases_packed
+transformed components of each slot            16 x 3 bits                 a done pointer and a component count         components_done_in_order
+ring base in the select's queue and walker     9 bits                      7 bits (blocks are whole 4-word columns)     round_base_aligned
+=============================================  ==========================  ===========================================  ==========================
+
+Each base follows from the one before, because the ingest's write pointer starts at 0 and moves one word per word written, the column engine starts blocks in slot order and moves its pointer by the block's words, and it finishes Y, Cb and Cr of one block before the next. These hold only because the neighbours behave so, which no proof at the unit's ports can show, so each is an assertion in the derivative's RTL and fails the top-level bench if it is ever broken.
+
+The coefficient select's sub-block store, queue entries and beat registers now each have a clock gate of their own (28 gates in place of one), which removes about 1,900 hold multiplexers. Each gate's test enable is scan_en, as for the other gates.
+

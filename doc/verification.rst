@@ -116,6 +116,36 @@ The metal revision ``ccp_e1`` has its own copy of the sources (``make e1-sources
 
 The revision's netlist (``make e1-netlist``) is the D-stepping's synthesized netlist with the patch applied at the netlist level, the same patch that the layout places on spares. ``make e1-equiv`` proves it equal to the patched RTL with the equivalence tool, with the synthesis stages of the D-stepping and of the patched RTL as hints (EQUIVALENT, run r23), and the sign-off command's equiv check proves the routed revision equal to it. The gate-level runs of the command's gatesim check run the bench on the routed revision. Before any connection is made, scripts/tap_check.py traces every signal that the revision taps and every pin that it moves back through inverters and buffers to the first other driver, in the synthesized netlist and in the base's layout, and requires the same driver and polarity: the layout's repair reuses the synthesized netlist's inverters in new trees and swaps gate inputs, so a name of the synthesized netlist may carry another signal in the layout. A tap marked auto takes the layout's net of that signal nearest its driver with a driver of at least twice unit strength, and a moved pin whose gate had its inputs swapped is moved on the pin that carries the signal. ``make e1-tap-check-faults`` shows the check failing on a table with one lane's first-beat taps swapped in polarity and on a moved pin that names a gate's output. ``make own-checks-e1`` runs it, compares the base's and the revision's layouts layer by layer (only M1 to M4 and V1 to V3 may differ), runs the floorplan check's chain and spare items, the reset and scan-shift simulations, the layout figures, the setup and hold of the changed paths on both layouts (``make e1-paths``) and the clock figures. The sign-off's [frozen] table holds ports, pins, pin order, outline, base layers, clock tree and M5 to M9 with V4 to V9 to the base's routed layout.
 
+Compact derivative
+------------------
+
+The derivative ``ccp_compact`` has its own copy of the sources (``make compact-sources``): the E1 patched RTL with the units of compact/rtl/ over it. Its bench and model are the E1 patched copies, unchanged, so every decision word and every cycle figure of the twelve bench runs is checked against the same model as for the E-stepping. ``make compact-bench`` runs the sign-off command's design, bench, coverage and mutant checks on it in CI, because its RTL is new.
+
+Equality with the E-stepping's function rests on four more things, one for each kind of change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - units
+     - change
+     - how it is shown equal to the released unit
+   * - row and column transform
+     - even half split again, port timing unchanged
+     - ``make compact-unit-equiv``: each engine synthesized alone and proved equal to the released engine by the equivalence tool; a planted sign fault must give NOT-EQUIVALENT
+   * - lanes
+     - levels' bits picked a stage earlier
+     - proved equal to the released lane by the equivalence tool (run r28)
+   * - sequencer, coefficient select, ingest
+     - fields, storage and widths set from the neighbours' order and protocol
+     - ``make lockstep``: both RTLs side by side on the locked bench's twelve runs
+   * - whole block
+     - the above, synthesized
+     - ``make compact-equiv``: the synthesized netlist proved equal to the derivative's RTL; the sign-off command's equiv check then proves the routed layout equal to that netlist
+
+The lockstep (compact/lockstep/) is a module with the top's name and ports that the locked bench takes as its dut. It holds both designs, each with its module names prefixed, drives both with the same inputs and passes the derivative's outputs to the bench. At every clk edge it compares the 7 output ports, the 18 outputs of u_sequencer, the 19 of u_select and the 19 of u_ingest, in four states, each data output while its valid is high and each valid at every edge; the ports are compared again at every rclk edge. It records every CONTROL write in both designs, the round of the block that the lanes are scoring when the write is acknowledged, and the next list fixed after it with the CCP_OFF value it took, and fails if the records differ. Every trimmed bound has a row in compact/lockstep/bounds.tsv with the assertion labels that hold it, and the run reports the largest value each reached; the table is refused if an assertion of a trimmed unit has no row. ``make lockstep-faults`` plants eight faults through shims that keep a unit's ports (the select's lambda, the sequencer's slot count, a list fixed a cycle late, the coded flag taken from the live register, a column engine output, the register file's CCP_OFF a cycle late, the ID register, the ingest's tag) and passes only if each fails with its expected first mismatch. Two of them, both moving a list fix by one cycle, pass all twelve runs of the bench alone.
+
+Bound assertions in the derivative's RTL: residual_bases_packed, coefficient_bases_packed and components_done_in_order (sequencer), round_base_aligned (coefficient select), desc_kept, tag_kept and size_taken (ingest). Each was seen to fail once on a planted fault in a private copy before it was kept.
+
 Not covered
 -----------
 
@@ -126,6 +156,9 @@ Not covered
 * The SRAM gate's assertion samples ce at the falling edge of clk. That equals the value which the gate latches only because ce comes from registers on clk alone, as it does in this RTL.
 * The D-stepping's power, like every power figure here, is taken on the macro's typical-only Liberty and on activity without cell delays, so glitch power is left out.
 * Gate-level timing simulation with delays is not run; timing rests on static analysis.
+* The derivative's ingest rewrite holds for every input by the FIFO's depth, but the equivalence tool could not decide it (INCONCLUSIVE after 1,800 s), so it rests on the bench, the lockstep and its three assertions. Its sign-extension change alone was proved.
+* The derivative's coefficient select gates its storage with 28 clock gates. No proof compares it with the released select; the lockstep shows its outputs equal to the released select's in every cycle of the twelve runs.
+* The lockstep runs in our simulator only, from unknown start states, at LANES = 3.
 * In the C-stepping's bench, random CCP_OFF writes under traffic are few (three or four a run), because each waits for a block with one known expectation to be decided. The writes that land while a block's list is built are tested by the deterministic sweep of the latency run.
 * The rule that at most one block, the one at the head of the sequencer when a write lands, may take either setting is checked only as a monotone order of the decisions, since the bench cannot see the head.
 * An rrst_n reset that interrupts a CONTROL write with CCP_OFF at 1 is not run; the reset runs interrupt SCRATCH accesses.
