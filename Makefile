@@ -64,8 +64,8 @@ test:
 	$(MAKE) -j3 early compact-place-early checks-on-faults
 	@echo "test: all steps passed"
 
-# hand-off views of every revision and of the speed grade
-handoff: finish eco_b eco_c fast-eco d-final e0-final e1-final
+# hand-off views of every revision, the speed grade and the compact derivative
+handoff: finish eco_b eco_c fast-eco d-final e0-final e1-final compact-final
 	$(MAKE) views VIEWS_REVISION=$(PNR_DIR)
 	$(MAKE) views VIEWS_REVISION=$(PNR_ECO_DIR) VIEWS_SDC=eco/func.sdc VIEWS_SHIFT_SDC=eco/shift.sdc
 	$(MAKE) views VIEWS_REVISION=$(ECO_C_DIR) VIEWS_SDC=eco/func.sdc VIEWS_SHIFT_SDC=eco/shift.sdc
@@ -75,6 +75,8 @@ handoff: finish eco_b eco_c fast-eco d-final e0-final e1-final
 	cp $(E0_PNR_DIR)/spares.tsv $(E0_PNR_DIR)/views/
 	$(MAKE) views VIEWS_REVISION=$(E1_ECO_DIR) VIEWS_SDC=eco/func.sdc VIEWS_SHIFT_SDC=eco/shift.sdc
 	cp $(E0_PNR_DIR)/spares.tsv $(E1_ECO_DIR)/spare_use.tsv $(E1_ECO_DIR)/views/
+	$(MAKE) views VIEWS_REVISION=$(COMPACT_PNR_DIR) VIEWS_SDC=eco/func.sdc VIEWS_SHIFT_SDC=eco/shift.sdc
+	cp $(COMPACT_PNR_DIR)/spares.tsv $(COMPACT_PNR_DIR)/views/
 
 # the project's own checks on a revision's final layout
 own-checks-a: finish $(PNR_DIR)/final.v

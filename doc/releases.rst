@@ -1,7 +1,7 @@
 Release history
 ===============
 
-The block ``ccp`` has been released five times. Every release was built from a clean checkout of its commit and signed off there with the release bars (``signoff run --release``). The current targets and results of the A- and B-steppings and of the E-stepping are in README.rst, Targets and results, those of the other revisions below, and every figure names the run in runs/ that made it.
+The block ``ccp`` has been released five times, and an eighth level, the compact derivative, is signed off in the working build. Every release was built from a clean checkout of its commit and signed off there with the release bars (``signoff run --release``). The current targets and results of the A- and B-steppings and of the E-stepping are in README.rst, Targets and results, those of the other revisions below, and every figure names the run in runs/ that made it.
 
 The block is one level, with no hardened partition inside it, so there is no hierarchy to time flat. The sign-off command's timing of the block is its whole timing.
 
@@ -133,6 +133,48 @@ The D-stepping's power against the C-stepping's, by kind, from the sign-off comm
    * - total (power_mw)
      - 111.09 mW
      - 84.26 mW
+
+Compact derivative, toward release 1.5
+--------------------------------------
+
+The compact derivative ``ccp_compact`` is the next release's new level. It has the E-stepping metal revision's function with 16% less cell area on a 7.8% smaller die (compact/, signoff/ccp_compact.toml, its limits signoff/ccp_compact.limits.toml, runs r25 to r28). Its RTL is the E1 patched copy with six units of compact/rtl/ in place of the released ones and one more: the two transform engines, with a new 8-tap even product, with the even half split again, the coefficient select and sequencer with fields set from the order of the blocks, the lanes and the ingest with fewer registers. The layout uses the released scripts with compact/settings.tcl, on a 234.5 x 158.0 um core with the E1 pin order spread over the shorter edges. Its sign-off in the working build, on the layout that ``make compact-final`` builds from commit 2357885 (no later commit changes an input of that layout):
+
+::
+
+    SIGNOFF PASS ccp_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit or goal
+     - compact derivative (run r28)
+   * - setup slack, func, SS; hold slack, FF (10 ps uncertainty)
+     - 0 or more
+     - +24.2 ps (u_ingest.fit_y[16] to u_fit.cross_low[39]); +8.3 ps (rp_wdata[19] to u_register_port.wdata[19])
+   * - routed standard-cell area, spares included
+     - 14,800 um2
+     - 14,378 um2 (E1: 17,084)
+   * - die area
+     - 39,000 um2
+     - 38,757 um2
+   * - power_mw on the sustained workload
+     - 94 mW
+     - 77.53 mW (E1: 84.13)
+   * - static IR drop, VDD and VSS
+     - 3%
+     - 0.70%, 0.66%
+   * - cells at synthesis, utilization at placement
+     -
+     - 82,869, 53.3%
+   * - cycles per 32x32 block, 4x4 latency, cycles per 64x64 area
+     - 1,600, 80, 8,230
+     - 1,492, 75, 7,474
+   * - mutants caught, all and control
+     - 26 of 30, 14 of 20
+     - 29 of 30, 18 of 20
+
+Open before the release: ``make signoff`` over the eight levels has not been run from a clean checkout; the transform engines' proofs against the released engines are undecided, so ``make compact-unit-equiv`` fails and the target cannot pass as it stands; and CI has been timed alone once since the derivative joined it (README).
 
 Release 1.4
 -----------
