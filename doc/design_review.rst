@@ -235,7 +235,7 @@ The E-stepping's plan was read against the requirements and the rest of the plan
      - The sequencer keeps the E-stepping's round schedule and the cycle at which each list is fixed. The lockstep records where every CCP_OFF write lands in both designs and which list takes it, and fails if they differ.
      - make lockstep: 334 CONTROL writes landing alike in both designs, 73 in round 0, 37 in round 1, 36 in round 2 and 188 between rounds; two planted faults that move a list fix by one cycle pass the bench alone and fail the lockstep (run r28)
    * - 36
-     - The plan took the E-stepping base's ratio of routed to placed cell area, 1.164, for the derivative. The first layout of the derivative's netlist routed 1.214 times its placed area, 15,818 um2 against the goal of 14,800, because the placer's own repair, run while the cells are still bunched, added 2,226 um2 of buffers and sizes (17.7%).
+     - The plan took the E-stepping base's ratio of routed to placed cell area, 1.164, for the derivative. The first layout of the derivative's netlist routed 1.214 times its placed area (taps in both), 15,635 um2 as sign-off counts it against the goal of 14,800, because the placer's own repair, run while the cells are still bunched, added 2,226 um2 of buffers and sizes (17.7%).
      - serious
      - Found by the derivative's first layout, not by the reading. The derivative's placer leaves buffering and sizing to repair_design on the spread placement and to the tree stage's repair (place_keep_resize 0).
-     - the same netlist routed at 14,560 um2 with +17.7 ps of setup by our estimate (runs r26 and r27), and cell_area_um2 at the derivative's sign-off (run r28)
+     - the same netlist routed at 14,378 um2 with +17.7 ps of setup by our estimate (runs r26 and r27), and cell_area_um2 at the derivative's sign-off (run r28)

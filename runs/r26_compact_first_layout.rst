@@ -22,10 +22,10 @@ Two stand-in layouts of the E1 netlist (12,880 um2 of cells, 14% over the deriva
      - 76, 14.4 um
    * - sign-off --only slack,electrical,clocks
      - PASS: setup +15.7 ps (u_col.odd_full to u_odd.high_sum), hold +6.4 ps, skew 25.4 ps, worst data-net slew 85 ps
-   * - routed cell area
-     - 15,818 um2, over the goal of 14,800
+   * - routed cell area, by the flow's count (taps in) and as sign-off counts it (taps out)
+     - 15,818 um2 and 15,635 um2, over the goal of 14,800
 
-The routed cell area is 1.214 times the placed area, not 1.164. By cell names, the placer's own repair (rebuffer cells) holds 2,309 um2 of the routed cells, as in the E-stepping base (2,368 um2), and the placement log shows where it comes from:
+The routed cell area is 1.214 times the placed area by the flow's count, against 1.176 for the E-stepping base counted the same way (17,271 against 14,688 um2, taps in both). By cell names, the placer's own repair (rebuffer cells) holds 2,309 um2 of the routed cells, as in the E-stepping base (2,368 um2), and the placement log shows where it comes from:
 
 ::
 
