@@ -57,3 +57,9 @@ reason = "held in registers from before the request rises until the acknowledge 
 start = "build/e1/eco/final.def"
 keep = ["ports", "pin_order"]
 reason = "a core that takes the smaller die keeps the released pin order, so its top-level wiring changes only in length"
+
+# cycle-exact port timing: 4 x 4 latency by rounds, and ingest stalls on full rings at 32 x 32
+[[extra_bench]]
+top = "compact_extra_tb"
+files = ["tests/compact_extra_tb.sv"]
+plusargs = ["+test=latency", "+test=rings"]
