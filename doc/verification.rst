@@ -151,6 +151,7 @@ Not covered
 
 * The sign-off command's rtl check, which compares the synthesized netlist with the RTL, proves every output, clock, reset and macro input, but leaves the next states of the lanes' lambda products to 64 random runs of 20,000 cycles: 1,546 of 46,399 compare points in the A- and B-steppings, 1,549 of 46,402 in the C-stepping (runs r11 and r14), 1,550 of 46,405 in the speed grade (run r17), and 1,547 of 46,416 in the D-stepping (run r20), and 1,545 of 46,520 in the E-stepping's base and 1,538 of 46,558 in its metal revision (runs r22 and r23). Those points are proved another way for each revision. For the A- and B-steppings, ``make equiv`` proves build/syn/ccp.v equal to the RTL with the equivalence tool (CI, every landing), and the command's equiv check proves each routed layout equal to that netlist. For the C-stepping, ``make c-equiv`` proves build/c/netlist/ccp.v equal to the patched RTL, and the command's equiv check proves the layout equal to it. For the speed grade, ``make fast-equiv`` proves build/fast/syn/ccp.v equal to the patched RTL, and for the D-stepping ``make d-equiv`` proves build/d/syn/ccp.v equal to its RTL, and the command's equiv check proves each layout equal to its netlist. For the E-stepping's metal revision, ``make e1-equiv`` proves build/e1/netlist/ccp.v equal to the patched RTL, and the command's equiv check proves the routed revision equal to it. The last four proofs run in ``make signoff``, not in CI.
 * Three mutants of the sign-off command's draw survive, within its bars (29 of 30 and 18 of 20 caught). A clock-gate enable stuck on changes only power. An inverted bit of the column engine's compute countdown takes values that its one comparison treats alike, so no output changes. The row engine's residual release one row early, at 16 x 16 and 32 x 32, only lets ready return some cycles sooner when the rings are full, which the interface leaves free.
+* In the derivative, the draw left three survivors on the locked bench (29 of 30 and 18 of 20 caught, run r28), and its extra bench (tests/compact_extra_tb.sv, an [[extra_bench]] of signoff/ccp_compact.toml) catches two, giving 30 of 30 and 19 of 20. An inverted bit of the column engine's done slot lost the same-cycle start of a block's round and raised the 4 x 4 latency by one cycle, within the budget, so the extra bench requires the released latency of exactly 67 and 75 cycles. The row engine's residual release one row early at 32 x 32 let ready return ten cycles sooner while the rings were full, which the interface leaves free, so the extra bench holds the released first-beat and last-beat cycles of six back-to-back 32 x 32 blocks. An inverted bit of the column engine's second compute countdown cannot change an output, because the launch's own read and compute conditions already keep that count at 2 or less, and the altered count stays on the same side of its one comparison (at most 4). The extra bench counts for the mutant and coverage checks but not at a release, where the locked bench's 29 of 30 and 18 of 20 stand.
 * The bench runs at one clock ratio with a drifting phase; the rclk side is not swept over other ratios.
 * The D-stepping's function equals the C-stepping's at the ports by the unchanged bench and its figures alone. No proof compares the two, because their macros' clock pins differ by design. The read-capture registers also differ in cycles after no read, where the D-stepping's keep the last read data and the C-stepping's macro model gives undefined data, and nothing uses those values.
 * The SRAM gate's assertion samples ce at the falling edge of clk. That equals the value which the gate latches only because ce comes from registers on clk alone, as it does in this RTL.
