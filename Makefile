@@ -24,6 +24,7 @@ include compact/compact.mk
 include compact/lockstep.mk
 include compact/layout.mk
 include tools/unit_equiv.mk
+include compact/engine_compare.mk
 include scripts/ir_estimate.mk
 
 SIGNOFF ?= signoff
@@ -56,7 +57,7 @@ early: place
 
 # CI runs in three phases: the sources and models, then three chains of checks side by side
 # (the released levels' benches; the A-stepping's synthesis, proofs and placement; the
-# derivative's benches, lockstep, synthesis and proof), then the early sign-off runs on the
+# derivative's benches, lockstep, engine comparisons, synthesis and proof), then the early sign-off runs on the
 # placed designs with the derivative's placement. The chains share no stamp.
 test:
 	$(MAKE) -j1 model-test c-model-test e1-model-test c-sources d-sources e1-sources compact-sources
@@ -231,6 +232,7 @@ test-flow:
 
 test-compact:
 	$(MAKE) -j1 compact-synth compact-equiv compact-bench lockstep lockstep-faults
+	$(MAKE) -j2 engine-compare engine-compare-fault
 
 .PHONY: test-released test-flow test-compact
 .PHONY: model-test cases bench place-equiv early test handoff own-checks-a own-checks-b clock-figures ir-estimates signoff $(SIGNOFF_JOBS)
