@@ -57,8 +57,8 @@ early: place
 
 # CI runs in three phases: the sources and models, then three chains of checks side by side
 # (the released levels' benches; the A-stepping's synthesis, proofs and placement; the
-# derivative's benches, lockstep, engine comparisons, synthesis and proof), then the early sign-off runs on the
-# placed designs with the derivative's placement. The chains share no stamp.
+# derivative's synthesis, proof, benches, lockstep and engine comparisons), then the early
+# sign-off runs on the placed designs with the derivative's placement. The chains share no stamp.
 test:
 	$(MAKE) -j1 model-test c-model-test e1-model-test c-sources d-sources e1-sources compact-sources
 	$(MAKE) -j3 test-released test-flow test-compact

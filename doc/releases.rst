@@ -141,7 +141,7 @@ The compact derivative ``ccp_compact`` is the next release's new level. It has t
 
 ::
 
-    SIGNOFF PASS ccp_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS ccp_compact: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 .. list-table::
    :header-rows: 1
@@ -172,7 +172,7 @@ The compact derivative ``ccp_compact`` is the next release's new level. It has t
      - 1,492, 75, 7,474
    * - mutants caught, all and control
      - 26 of 30, 14 of 20
-     - 29 of 30, 18 of 20
+     - 29 of 30, 18 of 20 (30 of 30, 19 of 20 with the derivative's extra bench)
 
 Open before the release: ``make signoff`` over the eight levels has not been run from a clean checkout; the transform engines' proofs against the released engines are undecided, so ``make compact-unit-equiv`` fails and the target cannot pass as it stands; and CI has been timed alone once since the derivative joined it (README).
 

@@ -231,3 +231,39 @@ One row per run that decided something; each has a record beside this file. Setu
      - 0
      - 0
      - 15,758 (A), 15,832 (B), 15,846 (C), 17,096 (speed grade), 16,995 (D), 17,084 (E0, E1)
+   * - r25 area of each unit, E1 sources synthesized with the hierarchy kept
+     - 001af17
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 13,018 (units added up, macros out)
+   * - r26 compact derivative: outline, channels, pins spread in order, first routed layout
+     - f849d89
+     - detailed route, sign-off --only slack, electrical, clocks: PASS
+     - +15.7
+     - 0
+     - +6.4 at 10 ps
+     - 0
+     - 0
+     - 15,635 (goal 14,800)
+   * - r27 derivative placed without the placer's own repair
+     - 2357885
+     - detailed route (our estimate)
+     - +17.7
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 14,378
+   * - r28 compact derivative signed off in the working build, lockstep, engine comparisons and proofs
+     - e9ca5aa
+     - sign-off, PASS
+     - +24.2
+     - 0
+     - +8.3 at 10 ps
+     - 0
+     - 0
+     - 14,378 (die 38,757 um2)
