@@ -227,8 +227,8 @@ The E-stepping's plan was read against the requirements and the rest of the plan
    * - 34
      - A trimmed unit whose bounds come from its neighbours' protocol, such as the sequencer's slot table, cannot be proved equal at free ports: an equivalence check drives them freely, for example holds a round-done low a cycle longer than any lane does, and reports a counterexample for a correct rewrite.
      - serious
-     - Units whose cycle timing is unchanged and whose rewrite holds for every input are proved by the equivalence tool (the transform engines and the lanes). The sequencer, the coefficient select and the ingest are compared with the released units on the top-level bench's port traces, output by output, in a lockstep of both RTLs, with every trimmed bound an assertion in the RTL and its largest value reported. Each comparison is seen to fail on a planted fault.
-     - make lockstep (12 runs, 63 outputs compared, every trimmed bound reached) and make lockstep-faults (eight planted faults, each failing with its expected first mismatch), run r28
+     - Units whose cycle timing is unchanged and whose rewrite holds for every input are proved by the equivalence tool: the lanes are, but the transform engines' proofs stay undecided (tb/pending), so a random comparison of each engine with the released one at its ports stands beside them. The sequencer, the coefficient select and the ingest are compared with the released units on the top-level bench's port traces, output by output, in a lockstep of both RTLs, with every trimmed bound an assertion in the RTL and its largest value reported. Each comparison is seen to fail on a planted fault.
+     - make lockstep (12 runs, 63 outputs compared, every trimmed bound reached), make lockstep-faults (eight planted faults, each failing with its expected first mismatch), make compact-lane-equiv (EQUIVALENT) and make engine-compare (no mismatch in 160,000,000 cycles, a planted fault failing), run r28
    * - 35
      - A sequencer that fixes a block's candidate list three cycles later than the E-stepping's gives a CCP_OFF write at T + 1 the full list in one design and the CCP_OFF list in the other. The locked bench times its CCP_OFF writes in cycles, so once the rounds move its writes stop landing in each round, and the cover of row 24 is lost without a failure.
      - serious
