@@ -88,6 +88,16 @@ Equality with the released function
 * The lanes: ``make compact-lane-equiv`` proves the derivative's lane equal to the released lane (EQUIVALENT, 1 min 42 s).
 * The transform engines: each synthesized netlist is proved equal to its own RTL (``make unit-equiv-rtl``, 23 s and 32 s), but against the released engines the equivalence tool stays undecided. ``make compact-unit-equiv`` ends INCONCLUSIVE on the row engine at 902 s ("no relation between the registers was found", 1,097 registers without a partner, with a written relation of the stored sums to the released e[n] + e[N/2-1-n]) and on the column engine at 484 s with both syntheses' stages as hints; both planted sign faults give NOT-EQUIVALENT in 21 s and 41 s. A chain through hand-written intermediate engines (the coefficient table looked up after the select register, then the split taken after the released e registers) was tried: its first step stayed INCONCLUSIVE at 600 s with 6,478 of 6,658 goals proved, the open ones being the even group sums' next states. The target fails and is listed in tb/pending. In its place, ``make engine-compare`` runs each derivative engine beside the released engine on the same random inputs and compares every output in every cycle: four seeds of 20,000,000 cycles an engine, with about 4,000 resets a run (most of them inside a block), a quarter of the time on inputs that follow no handshake, and every block size completed more than 4,000 times, gave no mismatch (1 min 55 s at two runs at a time). ``make engine-compare-fault`` shows each engine's planted sign fault failing within 60 cycles.
 
+Released levels
+---------------
+
+The derivative changed two shared layout scripts, each with a mode that only the derivative sets (flow/floorplan.tcl's pin order and macro spacing, flow/place.tcl's placer repair). With the changed scripts, the A-stepping's placed DEF from the CI run at e9ca5aa and from the working build is byte-identical to release 1.4's (run r24), and the E-stepping base's place stage, run again from its scan stage, gave a place.def byte-identical to its own; the floorplan DEFs of both were compared the same way in run r26. The routed layouts of the released levels were not rebuilt.
+
+CI
+--
+
+.ci/run in a fresh clone of e9ca5aa with an empty HOME, nothing else running, passed in 1,113 s (18 min 33 s), with its three chains side by side: the released benches, the A-stepping's synthesis, proofs and placement, and the derivative's synthesis and proof (EQUIVALENT), bench with coverage and mutants, lockstep with its faults and engine comparisons, then the early sign-off of both placed layouts.
+
 What is left open
 -----------------
 
