@@ -88,6 +88,16 @@ Equality with the released function
 * The lanes: ``make compact-lane-equiv`` proves the derivative's lane equal to the released lane (EQUIVALENT, 1 min 42 s).
 * The transform engines: each synthesized netlist is proved equal to its own RTL (``make unit-equiv-rtl``, 23 s and 32 s), but against the released engines the equivalence tool stays undecided. ``make compact-unit-equiv`` ends INCONCLUSIVE on the row engine at 902 s ("no relation between the registers was found", 1,097 registers without a partner, with a written relation of the stored sums to the released e[n] + e[N/2-1-n]) and on the column engine at 484 s with both syntheses' stages as hints; both planted sign faults give NOT-EQUIVALENT in 21 s and 41 s. A chain through hand-written intermediate engines (the coefficient table looked up after the select register, then the split taken after the released e registers) was tried: its first step stayed INCONCLUSIVE at 600 s with 6,478 of 6,658 goals proved, the open ones being the even group sums' next states. The target fails and is listed in tb/pending. In its place, ``make engine-compare`` runs each derivative engine beside the released engine on the same random inputs and compares every output in every cycle: four seeds of 20,000,000 cycles an engine, with about 4,000 resets a run (most of them inside a block), a quarter of the time on inputs that follow no handshake, and every block size completed more than 4,000 times, gave no mismatch (1 min 55 s at two runs at a time). ``make engine-compare-fault`` shows each engine's planted sign fault failing within 60 cycles.
 
+Own checks
+----------
+
+``make own-checks-compact`` passed on the signed-off layout in 7 min 55 s: the floorplan check (8 of 8, utilization 53.3% at placement), the spare distance (14.5 um) and its faulty case (75 clusters, 19.3 um, FAIL as it must), the reset simulation (5 control outputs known after reset), the scan shift through all 16 chains (79 to 956 flip-flops, 14,415 in all), the layout figures (SLVT 1.10%, hold cells 2.70%), the hand-off views and the clock figures. The floorplan stage ran again there with the metal revision's pins after CI's run with the A-stepping's, and wrote the same database, so the grid and later stages did not run.
+
+::
+
+    clock_figures: clk/registers  14339 registers, insertion 253.1 to 277.5 ps (mean 265.3), skew 24.4 ps, depth 6 to 7
+    clock_figures: clk/srams      14 SRAM clock pins, insertion 284.3 to 300.7 ps, +19.0 to +35.4 ps from the registers' mean; skew over all 47.6 ps
+
 Released levels
 ---------------
 
