@@ -86,7 +86,7 @@ Equality with the released function
 * The locked bench and the model, unchanged: every decision word and cycle figure as for the E-stepping.
 * ``make lockstep``: 12 of 12 runs with no mismatch on the 7 output ports and the 56 outputs of u_sequencer, u_select and u_ingest; 334 CONTROL writes landing alike in both designs (73 in round 0, 37 in round 1, 36 in round 2, 188 between rounds); largest values of the trimmed bounds: 16 of 16 slots, ring bases up to 508, a stream up to 4 beats ahead of its block's first beat (the assertion allows 6). ``make lockstep-faults``: each of the eight planted faults fails with its expected first mismatch, and the bound table refuses a unit with an unlisted assertion.
 * The lanes: ``make compact-lane-equiv`` proves the derivative's lane equal to the released lane (EQUIVALENT, 1 min 42 s).
-* The transform engines: each synthesized netlist is proved equal to its own RTL (``make unit-equiv-rtl``, 23 s and 32 s), but against the released engines the equivalence tool stays undecided. ``make compact-unit-equiv`` ends INCONCLUSIVE on the row engine at 902 s ("no relation between the registers was found", 1,097 registers without a partner, with a written relation of the stored sums to the released e[n] + e[N/2-1-n]) and on the column engine at 484 s with both syntheses' stages as hints; both planted sign faults give NOT-EQUIVALENT in 21 s and 41 s. A chain through hand-written intermediate engines (the coefficient table looked up after the select register, then the split taken after the released e registers) was tried: its first step stayed INCONCLUSIVE at 600 s with 6,478 of 6,658 goals proved, the open ones being the even group sums' next states. The target fails and is listed in tb/pending. In its place, ``make engine-compare`` runs each derivative engine beside the released engine on the same random inputs and compares every output in every cycle: four seeds of 20,000,000 cycles an engine, with about 4,000 resets a run (most of them inside a block), a quarter of the time on inputs that follow no handshake, and every block size completed more than 4,000 times, gave no mismatch (1 min 55 s at two runs at a time). ``make engine-compare-fault`` shows each engine's planted sign fault failing within 60 cycles.
+* The transform engines: each synthesized netlist is proved equal to its own RTL (``make unit-equiv-rtl``, 23 s and 32 s), but against the released engines the equivalence tool stays undecided. ``make compact-unit-equiv`` ends INCONCLUSIVE on the row engine at 902 s ("no relation between the registers was found", 1,097 registers without a partner, with a written relation of the stored sums to the released e[n] + e[N/2-1-n]) and on the column engine at 484 s with both syntheses' stages as hints; both planted sign faults give NOT-EQUIVALENT in 21 s and 41 s. A chain through hand-written intermediate engines (the coefficient table looked up after the select register, then the split taken after the released e registers) was tried: its first step stayed INCONCLUSIVE at 600 s with 6,478 of 6,658 goals proved, the open ones being the even group sums' next states. Run again alone on a quiet machine (23 min 41 s), the target gave the same: the row engine INCONCLUSIVE at 888 s and the column engine at 461 s, both with "no relation between the registers was found", and the planted faults NOT-EQUIVALENT in 18 s and 25 s, so machine load is not the cause. The target fails and is listed in tb/pending. In its place, ``make engine-compare`` runs each derivative engine beside the released engine on the same random inputs and compares every output in every cycle: four seeds of 20,000,000 cycles an engine, with about 4,000 resets a run (most of them inside a block), a quarter of the time on inputs that follow no handshake, and every block size completed more than 4,000 times, gave no mismatch (1 min 55 s at two runs at a time). ``make engine-compare-fault`` shows each engine's planted sign fault failing within 60 cycles.
 
 Own checks
 ----------
