@@ -48,7 +48,7 @@ Clocks and resets
 
 clk (1.0 GHz) and rclk (200 MHz) are asynchronous. The block's tree starts at each clock pin. Its insertion delay at the registers, by the hand-off netlist and parasitics (run r10), is 253 to 284 ps on clk (mean 264) and 262 ps on rclk at the slow corner, and 154 to 179 ps (mean 163) and 153 ps at the fast corner; the SRAM clock pins of clk arrive 18 to 33 ps after the registers' mean at the slow corner. The 1.1 GHz speed grade has a tree of its own: 250 to 278 ps on clk (mean 262) and 258 ps on rclk at the slow corner, 150 to 173 ps (mean 160) and 152 ps at the fast corner, with its SRAM clock pins 4 to 30 ps after the registers' mean at the slow corner (run r18). The D-stepping's tree, with a clock gate as each SRAM's leaf driver, gives 247 to 278 ps on clk (mean 262) and 257 ps on rclk at the slow corner, and 151 to 173 ps (mean 160) and 151 ps at the fast corner, with its SRAM clock pins 23 to 37 ps after the registers' mean at the slow corner (run r20). The compact derivative's tree gives 253 to 278 ps on clk (mean 265) and 262 ps on rclk at the slow corner, and 155 to 173 ps (mean 163) and 153 ps at the fast corner, with its SRAM clock pins 19 to 35 ps after the registers' mean at the slow corner (run r28). ``make clock-figures`` measures it again for a revision. Port budgets in the constraints count from the mean clock arrival at the block's registers, so the core's timing of these ports should use the same reference.
 
-Both resets may be asserted at any time. Hold rst_n low for at least 20 ns and rrst_n for at least 20 ns, with both clocks running. After rst_n, the senders restart the interrupted blocks from their first beats (interface specification, Integration rules).
+Both resets may be asserted at any time. Hold rst_n low for at least 20 ns and four rclk cycles, and rrst_n for at least 20 ns, with both clocks running. After rst_n, the senders restart the interrupted blocks from their first beats (interface specification, Integration rules).
 
 Power
 -----

@@ -224,14 +224,14 @@ CCP_OFF is a C-stepping change, for pictures whose picture parameter set has cro
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a synchronizer on its own clock, and every port output changes on its own clock's edges. The synchronizer's second stage closes the port masks on the first edge after the reset falls, and the logic behind them takes the reset from two further stages, two edges later, so that no port accepts or offers a transfer while that logic is in reset. The path from the reset pin to the masks is bounded to one clk period. rst_n must stay low for at least 20 ns and rrst_n for at least 20 ns, with both clocks running. Resets may overlap in any way. Below, edge 1 is the first edge of the clock after the reset changes; where rst_n falls less than one clk period before an edge, the ports may close on that edge or on the next one.
+Each reset is asserted asynchronously and released through a synchronizer on its own clock, and every port output changes on its own clock's edges. The synchronizer's second stage closes the port masks on the first or second edge after the reset falls, and the logic behind them takes the reset from two further stages, two edges later, so that no port accepts or offers a transfer while that logic is in reset. The path from the reset pin to the masks is bounded to one clk period. rst_n must stay low for at least 20 ns and four rclk cycles, and rrst_n for at least 20 ns, with both clocks running. Resets may overlap in any way. Below, edge 1 is the first edge of the clock after the reset changes.
 
 .. list-table::
    :header-rows: 1
 
    * - reset
      - what it clears
-     - ports at 0 from edge 1 after it falls; after it rises they may rise on edge 5, so that a transfer completes on edge 6 at the earliest
+     - ports at 0 from edge 1 or 2 after it falls, and the logic in reset from edge 3 or 4; after it rises they may rise on edge 5, so that a transfer completes on edge 6 at the earliest
    * - rst_n
      - input FIFOs, every block in flight, the output FIFO, the registers and counters, the clk side of the register handshake, and the rclk side of the handshake (through rst_n synchronized into rclk)
      - lu_ready, ch_ready, dec_valid (clk edges) and rp_ack (rclk edges)
@@ -239,7 +239,7 @@ Each reset is asserted asynchronously and released through a synchronizer on its
      - the rclk side of the register handshake only
      - rp_ack (rclk edges)
 
-Edge 1 after a reset falls clears lu_ready, ch_ready and dec_valid on clk, and rp_ack on rclk, and edge 3 is the first at which the input FIFOs, the output FIFO and the other logic of that domain take the reset. A handshake that completes on edge 1 is the last one before the reset; its beat is then cleared with everything else. On release, edge 5 after the reset rises is the logic's first edge out of reset and the first at which a port may rise.
+Edge 1 or 2 after a reset falls clears lu_ready, ch_ready and dec_valid on clk, and rp_ack on rclk, and edge 3 or 4, always after the ports close, is the first at which the input FIFOs, the output FIFO and the other logic of that domain take the reset. A handshake that completes before the ports close is the last one before the reset; its beat is then cleared with everything else. On release, edge 5 after the reset rises is the logic's first edge out of reset and the first at which a port may rise.
 
 Register access across a reset. Every access is carried out once or not at all, never twice in the same register state and never with a garbled address or data.
 

@@ -175,7 +175,7 @@ Units
 
 Word formats. A residual word holds four adjacent samples of one row, sign-extended to 16 bits, the leftmost in bits 15:0. A block's word for row r and columns 4m to 4m+3 lies at its base address plus r*(N/4) + m. A transpose word holds T[r][4m] to T[r][4m+3] at address r*(N/4) + m. A coefficient word holds the four coefficients X(x, 4b) to X(x, 4b+3) of one column of sub-block row b, at the block's coefficient base plus x*(N/4) + b, so a sub-block is four words.
 
-Sizing parameter. LANES (2 to 4, planned 3) sets the number of lanes. After the first synthesis it is set to the value whose cell count lies nearest 50,000, among those whose measured 4 x 4 latency is 80 cycles or less. LANES 2 takes 81 cycles for a 4 x 4 block of four rounds, over the budget.
+Sizing parameter. LANES (2 to 4, planned 3) sets the number of lanes. After the first synthesis it is set to the value whose cell count lies nearest 50,000, among those whose measured 4 x 4 latency is 80 cycles or less. LANES 2 takes up to 83 cycles for a 4 x 4 block of four rounds, over the budget.
 
 Resets and clock gates
 ----------------------
@@ -184,7 +184,7 @@ Each clock domain has its own reset, asserted asynchronously at the first two st
 
 Port masks. lu_ready, ch_ready and dec_valid are each a register ANDed with a port-enable register on clk, and rp_ack is ANDed with a port-enable register on rclk. A port-enable register takes the second stage of its domain's synchronizer (for rp_ack: of the rclk reset or of rst_n synchronized into rclk), so it closes its port on the first clock edge after the reset falls, and port outputs change only on their own clock. The second stage falls at any time, so the third and fourth stages resample it before the control state sees it: the logic behind the ports takes the reset two edges after the masks close, and no transfer is accepted or offered while it is in reset. On release the fourth stage opens the masks and the logic on the same edge, the fifth after the reset rises. The path from a reset pin through the second stage's clear to the masks is bounded to one clk period in the constraints, which have timing follow the synchronizers' clear arcs; every other path of the reset is timed in its clock's domain. The test-mode bypass of each synchronizer is a kept gate of test_mode and the reset pin alone, so that no path leads from a reset pin past it with test_mode at 0.
 
-Minimum reset length. rst_n must stay low for at least 20 ns, and rrst_n for at least 20 ns, with both clocks running. That covers the four synchronizer stages on either clock, the enable latch of every clock gate (its enable is the unit's functional enable or the domain's reset, so a gated unit sees the reset), and the synchronizer of rst_n into rclk. When test_mode is 1, the reset synchronizers pass the reset pin straight through, so scan tests control every reset.
+Minimum reset length. rst_n must stay low for at least 20 ns and four rclk cycles, and rrst_n for at least 20 ns, with both clocks running. That covers the four synchronizer stages on either clock, the enable latch of every clock gate (its enable is the unit's functional enable or the domain's reset, so a gated unit sees the reset), and the synchronizer of rst_n into rclk. When test_mode is 1, the reset synchronizers pass the reset pin straight through, so scan tests control every reset.
 
 Clock gates. One gate each for every lane, the row engine, the column engine, the fit and the coefficient select. Each is the kit's ICG cell behind the wrapper ccp_clock_gate, whose test enable is scan_en. Only datapath registers sit behind a gate. The control that computes a gate's enable runs on the free clock.
 
