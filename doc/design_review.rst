@@ -252,7 +252,7 @@ The E-stepping's plan was read against the requirements and the rest of the plan
    * - 39
      - rst_n cleared the synchronizer's second stage at once, and its output reset the port masks and the logic behind them on the same edge through a path that no constraint timed. A reset falling within that net's spread of arrivals could leave a mask open one edge after the FIFO behind it was cleared, or drive a mask metastable.
      - serious
-     - Found after release 1.4. The masks take the second stage on the first edge, and the logic takes the reset from two more stages, two edges later (specification, Resets and clock gates). The constraints have timing follow the synchronizers' clear arcs and bound the path to the masks to one clk period; the test-mode bypass is a kept gate, so that synthesis cannot open a path from the reset pins into the logic.
+     - Found after release 1.4. The masks take the second stage on the first or second edge after the reset falls, and the logic takes the reset from two more stages, two edges later (specification, Resets and clock gates). The constraints have timing follow the synchronizers' clear arcs and bound the path to the masks to one clk period; the test-mode bypass is a kept gate, so that synthesis cannot open a path from the reset pins into the logic.
      - the crossings and slack checks of every level's sign-off, make reset-paths in every level's own checks and on its faulty case, and tests/reset_tb.sv, +test=port_masks (run r29)
    * - 40
      - Eight levels in two chains of sign-off runs were planned from the jobs log's 13 to 20 GB a run, but that is the peak of a run's largest process: a run starts many timing and simulation processes of its own, and two runs at once with a build beside them took more than the machine's 47 GB.

@@ -137,7 +137,7 @@ The D-stepping's power against the C-stepping's, by kind, from the sign-off comm
 Resets, register port and hand-off abstract, toward release 1.5
 ---------------------------------------------------------------
 
-Three defects of release 1.4 are mended in the sources that every level shares (run r29). The register port repeats the access it captured when a request is still held after rst_n, instead of loading the lines the master drives by then. Each reset synchronizer has four stages: the port masks close on the first edge after a reset falls, from the second stage, and the logic behind them takes the reset two edges later, from the fourth, with every path from the reset pins bounded and reported (specification, Resets and clock gates; interface specification, Resets). The hand-off abstract leaves the reserved M7 tracks free of obstructions. The E-stepping's metal revision was carried over to the new synthesis of its base (scripts/remap_pins.py and hand-written rewires of two lanes' rate starts), and the A-stepping keeps the released pins (flow/pins_released.def), which the pin placer would have ordered anew.
+Three defects of release 1.4 are mended in the sources that every level shares (run r29). The register port repeats the access it captured when a request is still held after rst_n, instead of loading the lines the master drives by then. Each reset synchronizer has four stages: the port masks close on the first or second edge after a reset falls, from the second stage, and the logic behind them takes the reset two edges later, from the fourth, with every path from the reset pins bounded and reported (specification, Resets and clock gates; interface specification, Resets). The hand-off abstract leaves the reserved M7 tracks free of obstructions. The E-stepping's metal revision was carried over to the new synthesis of its base (scripts/remap_pins.py and hand-written rewires of two lanes' rate starts), and the A-stepping keeps the released pins (flow/pins_released.def), which the pin placer would have ordered anew.
 
 The locked bench's workload run now measures the block period over the blocks of equal candidate lists: 1,556 cycles on every level (runs r29 and r30), where its earlier window printed 1,492.
 
