@@ -59,7 +59,8 @@ EQUIV_DIR ?= build/equiv/$(basename $(notdir $(EQUIV_NETLIST)))
 EQUIV_STAGES ?= $(SYN_DIR)/stages
 # wall-clock budget of one proof, in seconds
 EQUIV_BUDGET ?= 600
-# A second synthesis's stages as further hints, for a netlist that mixes two syntheses.
+# A second synthesis's stages as further hints, for a netlist that mixes two syntheses. The checker
+# takes each middle netlist's name once over all hints, so the second set's names get a prefix.
 EQUIV_EXTRA_STAGES ?=
 EQUIV_HINTS = 'in/stages'$(if $(EQUIV_EXTRA_STAGES),$(comma) 'in/stages_extra')
 comma := ,
@@ -77,6 +78,7 @@ perl -0pe 's/,\s*scan_out\s*\)/)/; s/\boutput\s*\[15:0\]\s*scan_out\s*;/wire [15
   $(1) > $(2)/in/netlist.v
 cp -r $(EQUIV_STAGES) $(2)/in/stages
 $(if $(EQUIV_EXTRA_STAGES),cp -r $(EQUIV_EXTRA_STAGES) $(2)/in/stages_extra)
+$(if $(EQUIV_EXTRA_STAGES),perl -pi -e 's/^middle (\S+)/middle extra_$$1/; s/(?<= )(\S+)/extra_$$1/g if /^guide /' $(2)/in/stages_extra/hints.lec)
 sed -e "s|@TOP@|$(TOP)|g" -e "s|@BUDGET@|$(EQUIV_BUDGET)|" -e "s|@HINTS@|$(EQUIV_HINTS)|" -e "s|@LIBS@|$(subst ' ','$(comma) ',$(foreach lib,$(EQUIV_LIBS),'$(realpath $(lib))'))|" \
   tools/eqcheck.yaml > $(2)/job.yaml
 endef
