@@ -20,7 +20,8 @@ unit_ref = $(SYNTH) ref --top $(UNIT) $(3) $(addprefix --lib ,$(EQUIV_LIBS)) -o 
 
 # netlist $(1) of the unit, with the stages in $(2), against the reference of $(3), in folder $(4);
 # with $(5) set, the derivative's RTL is a middle netlist of the chain, related to the reference,
-# and with $(6) set, the stages of a synthesis of the reference are further hints.
+# and with $(6) set, the stages of a synthesis of the reference are further hints, their middle
+# netlists renamed, since the checker takes each name once over all hints.
 # The reference keeps the RTL names of its nets, so that the relation can find its registers.
 define unit_equiv_run
 rm -rf $(4)
@@ -29,6 +30,7 @@ $(call unit_ref,$(3),$(4)/in/ref.v,--names flat)
 cp $(1) $(4)/in/netlist.v
 cp -r $(2) $(4)/in/stages
 $(if $(6),cp -r $(6) $(4)/in/stages_released)
+$(if $(6),perl -pi -e 's/^middle (\S+)/middle released_$$1/; s/(?<= )(\S+)/released_$$1/g if /^guide /' $(4)/in/stages_released/hints.lec)
 $(if $(5),mkdir -p $(4)/in/chain
 $(call unit_ref,$(UNIT_RTL),$(4)/in/chain/derived.v)
 python3 $(UNIT_HINTS_$(UNIT)) $(4)/in/ref.v derived $$(awk '$$1 == "guide" { $$1 = ""; print }' $(2)/hints.lec) \
