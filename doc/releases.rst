@@ -201,7 +201,7 @@ Every level was laid out again from the mended sources and signed off in the wor
      - 77.41
      - 0.77%
 
-The netlist proofs on the mended sources gave EQUIVALENT for the C-stepping, the speed grade, the D-stepping, the derivative and its lanes (run r29); the E-stepping metal revision's proof against its patched RTL is undecided, and the derivative's engine proofs (make compact-unit-equiv) were not run again. Not done: ``make signoff`` over the eight levels from a clean checkout, and so release 1.5.
+The netlist proofs on the mended sources gave EQUIVALENT for the C-stepping, the speed grade, the D-stepping, the derivative and its lanes (run r29); the E-stepping metal revision's netlist is proved equal to its patched RTL (run r31), and the derivative's engine proofs (make compact-unit-equiv) were not run again. Not done: ``make signoff`` over the eight levels from a clean checkout, and so release 1.5.
 
 Compact derivative, toward release 1.5
 --------------------------------------

@@ -122,7 +122,7 @@ The base ``ccp_e0`` is the D-stepping's synthesized netlist laid out anew with s
 
 The metal revision ``ccp_e1`` has its own copy of the sources (``make e1-sources``): the D-stepping's RTL and the C-stepping's bench and model, each with its patch in eco/e1/. The model counts the syntax bins, and its unit tests (``make e1-model-test``, in CI) cover each scale value's bin count, blocks with CCP_OFF or no luma energy, and a block whose winning weight the bins change, each with a wrong expectation beside it that must fail. Three bench runs are added, each at the end of an existing run because the sign-off command takes twelve runs at most: ``syntax_bins`` after sizes (21 blocks whose winning weight the bins change, and 18 blocks in which each scale value wins on Cb and on Cr), ``zero_luma`` after extremes (blocks with no luma energy among normal ones, also with NEIGHBOURS_OFF and CCP_OFF) and ``ccp_off_rounds`` after latency. The last sends a 32 x 32 block of three rounds 224 times and toggles CCP_OFF at a delay swept in steps of 8 cycles from before its first round to past its decision. Every word must be the word of the old or of the new setting, never the mixed word that a unit taking the live register per round would give, the outcomes must follow the delays in order, and both must occur. ``make e1-bench`` runs the sign-off command's design and bench checks on the copy in CI. The patched bench fails on the D-stepping's RTL, and ``ccp_off_rounds`` fails on a copy that takes the live CCP_OFF for the bins (the mixed word).
 
-The revision's netlist (``make e1-netlist``) is the D-stepping's synthesized netlist with the patch applied at the netlist level, the same patch that the layout places on spares. ``make e1-equiv`` proves it equal to the patched RTL with the equivalence tool, with the synthesis stages of the D-stepping and of the patched RTL as hints (EQUIVALENT, run r23), and the sign-off command's equiv check proves the routed revision equal to it. The gate-level runs of the command's gatesim check run the bench on the routed revision. Before any connection is made, scripts/tap_check.py traces every signal that the revision taps and every pin that it moves back through inverters and buffers to the first other driver, in the synthesized netlist and in the base's layout, and requires the same driver and polarity: the layout's repair reuses the synthesized netlist's inverters in new trees and swaps gate inputs, so a name of the synthesized netlist may carry another signal in the layout. A tap marked auto takes the layout's net of that signal nearest its driver with a driver of at least twice unit strength, and a moved pin whose gate had its inputs swapped is moved on the pin that carries the signal. ``make e1-tap-check-faults`` shows the check failing on a table with one lane's first-beat taps swapped in polarity and on a moved pin that names a gate's output. ``make own-checks-e1`` runs it, compares the base's and the revision's layouts layer by layer (only M1 to M4 and V1 to V3 may differ), runs the floorplan check's chain and spare items, the reset and scan-shift simulations, the layout figures, the setup and hold of the changed paths on both layouts (``make e1-paths``) and the clock figures. The sign-off's [frozen] table holds ports, pins, pin order, outline, base layers, clock tree and M5 to M9 with V4 to V9 to the base's routed layout.
+The revision's netlist (``make e1-netlist``) is the D-stepping's synthesized netlist with the patch applied at the netlist level, the same patch that the layout places on spares. ``make e1-equiv`` proves it equal to the patched RTL with the equivalence tool, with the synthesis stages of the D-stepping and of the patched RTL as hints (EQUIVALENT in 279 s, run r31), and the sign-off command's equiv check proves the routed revision equal to it. The gate-level runs of the command's gatesim check run the bench on the routed revision. Before any connection is made, scripts/tap_check.py traces every signal that the revision taps and every pin that it moves back through inverters and buffers to the first other driver, in the synthesized netlist and in the base's layout, and requires the same driver and polarity: the layout's repair reuses the synthesized netlist's inverters in new trees and swaps gate inputs, so a name of the synthesized netlist may carry another signal in the layout. A tap marked auto takes the layout's net of that signal nearest its driver with a driver of at least twice unit strength, and a moved pin whose gate had its inputs swapped is moved on the pin that carries the signal. ``make e1-tap-check-faults`` shows the check failing on a table with one lane's first-beat taps swapped in polarity and on a moved pin that names a gate's output. ``make own-checks-e1`` runs it, compares the base's and the revision's layouts layer by layer (only M1 to M4 and V1 to V3 may differ), runs the floorplan check's chain and spare items, the reset and scan-shift simulations, the layout figures, the setup and hold of the changed paths on both layouts (``make e1-paths``) and the clock figures. The sign-off's [frozen] table holds ports, pins, pin order, outline, base layers, clock tree and M5 to M9 with V4 to V9 to the base's routed layout.
 
 Compact derivative
 ------------------
@@ -166,7 +166,7 @@ Not covered
 * The D-stepping's power, like every power figure here, is taken on the macro's typical-only Liberty and on activity without cell delays, so glitch power is left out.
 * Gate-level timing simulation with delays is not run; timing rests on static analysis.
 * A reset that falls within one clk period of an edge may close a port on that edge or the next, and a port-enable register may then resolve late, as any register that samples an asynchronous signal. The reset bench places the resets away from the edges, and the order of the masks and the logic rests on the two resampling stages and on the bounded path.
-* The E1 metal revision's taps were carried over to the new synthesis by simulating both netlists on random words (scripts/remap_pins.py), and the rate-start rewires of lanes 1 and 2 were written for the gates that synthesis built anew. In the base's layout, repair had split the carries of two adders whose inputs the revision rewires into gates of their own; the pins table names their pins as rewire_copy rows, which the tap check holds to the rewired pin's signal. The tap check does not search the layout for such gates: one that the table leaves out shows only in the sign-off command's equiv and gatesim checks, which found these two in run r29. ``make e1-equiv`` left the revision's netlist undecided against the patched RTL on the new base (INCONCLUSIVE at 977 s of its 1,200 s budget, and at 1,107 s with registers that no reset sets chosen after the reset, run r29), where it had been EQUIVALENT on the base of release 1.4. The netlist passes the E1 bench's extremes, sizes and latency runs at gate level (with the syntax-bin, zero-luma and CCP_OFF-round additions), its registers' next states equal those of a fresh synthesis of the patched RTL on mixed-chance random words, and the sign-off command's rtl, equiv and gatesim checks passed on the revision's layout (run r30). The revision's routing leaves one stub open above M4, which it may not change (four dead-end markers of the router on net40248), and routes lane 0's first-beat flag again whole. Its margins are thin: +2.4 ps of setup into the fit's patched weight bit and a worst slew of 0.0991 ns against 0.1 ns at sign-off, and make e1-paths reads that path at -11.6 ps with the router's extraction (run r30).
+* The E1 metal revision's taps were carried over to the new synthesis by simulating both netlists on random words (scripts/remap_pins.py), and the rate-start rewires of lanes 1 and 2 were written for the gates that synthesis built anew. In the base's layout, repair had split the carries of two adders whose inputs the revision rewires into gates of their own; the pins table names their pins as rewire_copy rows, which the tap check holds to the rewired pin's signal. The tap check does not search the layout for such gates: one that the table leaves out shows only in the sign-off command's equiv and gatesim checks, which found these two in run r29. The netlist passes the E1 bench's extremes, sizes and latency runs at gate level (with the syntax-bin, zero-luma and CCP_OFF-round additions), its registers' next states equal those of a fresh synthesis of the patched RTL on mixed-chance random words, and the sign-off command's rtl, equiv and gatesim checks passed on the revision's layout (run r30). The revision's routing leaves one stub open above M4, which it may not change (four dead-end markers of the router on net40248), and routes lane 0's first-beat flag again whole. Its margins are thin: +2.4 ps of setup into the fit's patched weight bit and a worst slew of 0.0991 ns against 0.1 ns at sign-off, and make e1-paths reads that path at -11.6 ps with the router's extraction (run r30).
 * The layout flow's repairs skip nets that case analysis holds constant, such as those behind the test_mode port's buffer. The derivative's transition ECO (flow/eco_slew.tcl) repairs them with that case analysis lifted; the other levels pass the sign-off command's slew check as laid out, and no own check looks at these nets.
 * The derivative's ingest rewrite holds for every input by the FIFO's depth, but the equivalence tool could not decide it (INCONCLUSIVE after 1,800 s), so it rests on the bench, the lockstep and its three assertions. Its sign-extension change alone was proved.
 * The derivative's coefficient select gates its storage with 28 clock gates. No proof compares it with the released select; the lockstep shows its outputs equal to the released select's in every cycle of the twelve runs.

@@ -357,3 +357,12 @@ One row per run that decided something; each has a record beside this file. Setu
      - 0
      - 0
      - 14,360 (die 38,757 um2)
+   * - r31 metal revision's netlist against its patched RTL
+     - b25fe54
+     - netlist proof, EQUIVALENT in 279 s
+     -
+     -
+     -
+     -
+     -
+     -

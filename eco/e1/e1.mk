@@ -107,8 +107,7 @@ e1-tap-check-faults: $(E1_PINS)
 # The revision's netlist: the D-stepping's synthesized netlist with the patch applied at the
 # netlist level, each new register a flip-flop of its own. It is the reference of the final
 # netlist's comparison, and it is proved equal to the patched RTL with the synthesis stages of
-# both the D-stepping and the patched RTL as hints: the first guide the bulk of the netlist, the
-# second the lanes' products behind the changed rate. A full synthesis of the patched RTL differs
+# both the D-stepping and the patched RTL as hints. A full synthesis of the patched RTL differs
 # from the base in every cone, as in the C-stepping.
 E1_NETLIST := $(E1_DIR)/netlist/$(TOP).v
 
