@@ -33,4 +33,6 @@ The same naming fix applies to the engine proofs of the derivative, whose column
     [eqcheck] No difference was found.
     [eqcheck] Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free (not paired one to one), ...
 
+CI (.ci/run) from a fresh clone of commit 929250b with an empty HOME, alone on the machine, passed in 14 min 13 s.
+
 Not run: the other proofs of ``make signoff``, whose netlists did not change since run r29; the sign-off runs, whose inputs did not change since run r30.
