@@ -182,7 +182,7 @@ Resets and clock gates
 
 Each clock domain has its own reset, asserted asynchronously at the first two stages of a four-stage reset synchronizer and released through them. Control state (valid flags, pointers, counters, state machines, handshakes) takes a synchronous reset from the fourth stage, because ASAP7's scan flip-flops have no reset pin. Datapath, capture and FIFO storage registers have no reset.
 
-Port masks. lu_ready, ch_ready and dec_valid are each a register ANDed with a port-enable register on clk, and rp_ack is ANDed with a port-enable register on rclk. A port-enable register takes the second stage of its domain's synchronizer (for rp_ack: of the rclk reset or of rst_n synchronized into rclk), so it closes its port on the first clock edge after the reset falls, and port outputs change only on their own clock. The second stage falls at any time, so the third and fourth stages resample it before the control state sees it: the logic behind the ports takes the reset two edges after the masks close, and no transfer is accepted or offered while it is in reset. On release the fourth stage opens the masks and the logic on the same edge, the fifth after the reset rises. The path from a reset pin through the second stage's clear to the masks is bounded to one clk period in the constraints, which have timing follow the synchronizers' clear arcs; every other path of the reset is timed in its clock's domain. The test-mode bypass of each synchronizer is a kept gate of test_mode and the reset pin alone, so that no path leads from a reset pin past it with test_mode at 0.
+Port masks. lu_ready, ch_ready and dec_valid are each a register ANDed with a port-enable register on clk, and rp_ack is ANDed with a port-enable register on rclk. A port-enable register takes the second stage of its domain's synchronizer (for rp_ack: of the rclk reset or of rst_n synchronized into rclk), so it closes its port on the first or second clock edge after the reset falls, and port outputs change only on their own clock. The second stage falls at any time, so the third and fourth stages resample it before the control state sees it: the logic behind the ports takes the reset two edges after the masks close, and no transfer is accepted or offered while it is in reset. On release the fourth stage opens the masks and the logic on the same edge, the fifth after the reset rises. The path from a reset pin through the second stage's clear to the masks is bounded to one clk period in the constraints, which have timing follow the synchronizers' clear arcs; every other path of the reset is timed in its clock's domain. The test-mode bypass of each synchronizer is a kept gate of test_mode and the reset pin alone, so that no path leads from a reset pin past it with test_mode at 0.
 
 Minimum reset length. rst_n must stay low for at least 20 ns and four rclk cycles, and rrst_n for at least 20 ns, with both clocks running. That covers the four synchronizer stages on either clock, the enable latch of every clock gate (its enable is the unit's functional enable or the domain's reset, so a gated unit sees the reset), and the synchronizer of rst_n into rclk. When test_mode is 1, the reset synchronizers pass the reset pin straight through, so scan tests control every reset.
 
