@@ -54,14 +54,14 @@ Own checks and proofs
     C     xreset_sim: PASS, scan_shift: PASS (16 chains of 79 to 1001 flops)
     C     layout_figures: slvt 3307 of 116384 cells SLVT = 2.84% (cap 28%), hold 1.60%, PASS
     C     clock_figures: PASS (slow and fast)
-    C     c-equiv: Verdict: EQUIVALENT (exit 0), build/c/netlist/ccp.v against the patched RTL
+    C     c-equiv: EQUIVALENT, build/c/netlist/ccp.v against the patched RTL
     fast  floorplan check: all 7 checks passed (utilization 53.4%, halos, pins, macros, layers, reservation, chains)
     fast  xreset_sim: PASS on build_fast_eco_final, 5 control outputs known after reset
     fast  scan_shift: PASS, 16 chains of 79 to 1000 flops shift at 10 ns
     fast  layout_figures: slvt 4071 of 133069 cells SLVT = 3.06% (cap 28%), hold 238.0 of 17096.4 um2 = 1.39%, PASS
     fast  clock_figures: clk 14997 registers 249.5 to 278.0 ps (mean 261.8), skew 28.5 ps, 14 SRAM clock pins
           +3.9 to +30.1 ps from the registers' mean at leaf depth, rclk 258.2 ps; PASS (slow and fast)
-    fast  fast-equiv: Verdict: EQUIVALENT (exit 0), build/fast/syn/ccp.v against the patched RTL
+    fast  fast-equiv: EQUIVALENT, build/fast/syn/ccp.v against the patched RTL
 
 Sign-off
 --------

@@ -21,19 +21,7 @@ Make ran the target's three chains side by side (doc/design_review.rst, row 28):
     signoff: signoff-checks-c did not pass
     rc=2 seconds=19539 end Fri Dec 25 02:19:59 UTC 2026
 
-All seven sign-off runs passed, with the record check of each within its figures in runs/signoff.csv, and so did every build and every own check. The target failed on one job: the C-stepping's netlist proof (``make c-equiv``) ended INCONCLUSIVE when its search reached the 600 s wall-clock budget, with 923 compare points undecided, while the B-stepping's sign-off run took most of the machine:
-
-::
-
-    Verdict: INCONCLUSIVE (exit 2): budget-exhausted 923 compare points are not decided
-
-A time-out is no pass, so the job failed. Run again in the same checkout after the last sign-off run, with only a drop estimate beside it on one core, the same proof on the same inputs gave EQUIVALENT, with its search at work for over 360 s and the whole job taking 433 s:
-
-::
-
-    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free (not paired one to one), ...
-    433.36 s 3181436 kB
-    rc=0
+All seven sign-off runs passed, with the record check of each within its figures in runs/signoff.csv, and so did every build and every own check. The target failed on one job: the C-stepping's netlist proof (``make c-equiv``) ended INCONCLUSIVE when its search reached the 600 s wall-clock budget, with 923 compare points undecided, while the B-stepping's sign-off run took most of the machine (the checker's lines are in tools/log_excerpts.rst). A time-out is no pass, so the job failed. Run again in the same checkout after the last sign-off run, with only a drop estimate beside it on one core, the same proof on the same inputs gave EQUIVALENT, with its search at work for over 360 s and the whole job taking 433 s at a peak of 3.2 GB, and exit status 0.
 
 The other three proofs passed within the target beside sign-off runs: the speed grade's and the D-stepping's (EQUIVALENT in under two minutes each) and the metal revision's (EQUIVALENT within its 1200 s budget). The release 1.3 run had the C-stepping's search at work for over 360 s too (run r21), so its 600 s budget had little margin at any time. After this run, make signoff runs the four proofs after the last sign-off run, one at a time with nothing beside them, and the C-stepping's proof has a budget of 1200 s (doc/design_review.rst, row 31). That changed target has not been run whole.
 

@@ -6,11 +6,7 @@ Run r29 left CI failing and four levels of the mended sources without a sign-off
 CI's equivalence fault case
 ---------------------------
 
-CI failed at ``make equiv-fault``: the case turns the netlist's first AND2 into an OR2, and on the new synthesis that gate feeds the selector's beat registers, where the proof ran out of its 600 s budget:
-
-::
-
-    [eqcheck] Found difference: NOT VERIFIED (INCONCLUSIVE: budget-exhausted, no-ticks)
+CI failed at ``make equiv-fault``: the case turns the netlist's first AND2 into an OR2, and on the new synthesis that gate feeds the selector's beat registers, where the proof ran out of its 600 s budget without an answer (tools/log_excerpts.rst).
 
 The case now changes the AND2 that drives rp_ack (the register port's mask and acknowledge register), and the proof reports NOT-EQUIVALENT at rp_ack after 61 s; a port that no AND2 drives stops the case with an error.
 

@@ -26,12 +26,7 @@ On the current netlist (commit b25fe54, unchanged since dec83b7 but for the rewi
 
 In both, the checker's note on the hints says that no ladder was completed within the budget (61,974 compare points not decided by them). With both sets read, a 3,600 s budget and 7 threads, the proof also gave EQUIVALENT (289 s, and 300 s with the unset registers chosen after the reset). The netlist of commit dec83b7's parent ended INCONCLUSIVE again at 930 s with both sets read, so the proof does not tell a wrong tap from an undecided one: only EQUIVALENT passes.
 
-The same naming fix applies to the engine proofs of the derivative, whose column engine reads the released unit's stages beside its own. Each engine's proof against the released engine was run again with a 3,600 s budget, side by side at 7 and 8 threads: both ended INCONCLUSIVE, the row engine's when its search for a relation used up its share at 3,403 s (1,091 registers without a partner, no run found in which the designs part) and the column engine's at 2,894 s (at 480 s, the budget that make compact-unit-equiv gives it, it also ended INCONCLUSIVE with the released stages read). With the registers that no reset sets chosen after the reset and a 1,800 s budget, side by side at 7 threads each, both ended INCONCLUSIVE again (the row engine at 1,723 s, the column engine at 1,727 s). make compact-unit-equiv therefore still fails, and tb/pending keeps its row.
-
-::
-
-    [eqcheck] No difference was found.
-    [eqcheck] Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free (not paired one to one), ...
+The same naming fix applies to the engine proofs of the derivative, whose column engine reads the released unit's stages beside its own. Each engine's proof against the released engine was run again with a 3,600 s budget, side by side at 7 and 8 threads: both ended INCONCLUSIVE, the row engine's when its search for a relation used up its share at 3,403 s (1,091 registers without a partner, no run found in which the designs part) and the column engine's at 2,894 s (at 480 s, the budget that make compact-unit-equiv gives it, it also ended INCONCLUSIVE with the released stages read). With the registers that no reset sets chosen after the reset and a 1,800 s budget, side by side at 7 threads each, both ended INCONCLUSIVE again (the row engine at 1,723 s, the column engine at 1,727 s). make compact-unit-equiv therefore still fails, and tb/pending keeps its row. The checker's lines of the proof with both sets read are in tools/log_excerpts.rst.
 
 CI (.ci/run) from a fresh clone of commit 929250b with an empty HOME, alone on the machine, passed in 14 min 13 s.
 
