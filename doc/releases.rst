@@ -201,7 +201,9 @@ Every level was laid out again from the mended sources and signed off in the wor
      - 77.41
      - 0.77%
 
-The netlist proofs on the mended sources gave EQUIVALENT for the C-stepping, the speed grade, the D-stepping, the derivative and its lanes (run r29); the E-stepping metal revision's netlist is proved equal to its patched RTL (run r31), and the derivative's engine proofs (make compact-unit-equiv) were not run again. Not done: ``make signoff`` over the eight levels from a clean checkout, and so release 1.5.
+The netlist proofs on the mended sources gave EQUIVALENT for the C-stepping, the speed grade, the D-stepping, the derivative and its lanes (run r29); the E-stepping metal revision's netlist is proved equal to its patched RTL (run r31), and the derivative's engine proofs (make compact-unit-equiv) stay undecided (runs r31 and r32).
+
+From a clean checkout of commit bfbc1e6, ``make signoff SIGNOFF_FLAGS=--release`` rebuilt all eight layouts byte-identical to the working build and gave SIGNOFF PASS on each level with the release bars, every figure of runs/signoff.csv as above; every build and own check passed, and so did the netlist proofs of the C-stepping, the speed grade, the D-stepping, the metal revision, the derivative and its lanes. The target failed on make compact-unit-equiv alone (run r32), so release 1.5 is not made.
 
 Compact derivative, toward release 1.5
 --------------------------------------
@@ -243,7 +245,7 @@ The compact derivative ``ccp_compact`` is the next release's new level. It has t
      - 26 of 30, 14 of 20
      - 29 of 30, 18 of 20 (30 of 30, 19 of 20 with the derivative's extra bench)
 
-Open before the release: ``make signoff`` over the eight levels has not been run from a clean checkout; the transform engines' proofs against the released engines are undecided, so ``make compact-unit-equiv`` fails and the target cannot pass as it stands; and the last CI run from a fresh clone (run r30) is in the README.
+Open before the release: the transform engines' proofs against the released engines are undecided, so ``make compact-unit-equiv`` fails, and with it ``make signoff`` from a clean checkout, where every other job passed (run r32).
 
 Release 1.4
 -----------

@@ -366,3 +366,12 @@ One row per run that decided something; each has a record beside this file. Setu
      -
      -
      -
+   * - r32 ``make signoff`` over the eight levels from a clean checkout
+     - bfbc1e6
+     - sign-off, eight PASS with the release bars; target failed on the engine proofs
+     - as r29 and r30
+     - 0
+     - as r29 and r30
+     - 0
+     - as r29 and r30
+     - as r29 and r30 (layouts byte-identical)
