@@ -1,7 +1,7 @@
 Run 32: ``make signoff`` over all eight levels from a clean checkout
 ===================================================================
 
-A fresh clone of commit bfbc1e6 (``git clone``, build/ linked to an empty cache folder, HOME empty, the lock beside the checkout) ran the whole sign-off as one target with the release bars, started at 06:03 UTC, one minute into a session, with nothing else heavy on the machine:
+A fresh clone of commit bfbc1e6 (``git clone``, build/ linked to an empty cache folder, HOME empty, the lock beside the checkout) ran the whole sign-off as one target with the release bars, started at 06:03 UTC, one minute into a session, with nothing else heavy on the machine but the CI run below, which ran beside the drop estimates (10:27 to 10:39):
 
 ::
 
